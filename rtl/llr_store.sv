@@ -1,0 +1,834 @@
+// ----------------------------------------------------------------------------
+// llr_store.sv
+// Channel-LLR pages, burst map and sector slots
+// ----------------------------------------------------------------------------
+
+module llr_store (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             test_enable,
+
+  input  logic [1:0]       llr_valid,
+  input  logic [1:0][15:0] llr_data,
+  input  logic [1:0]       llr_first,
+  input  logic [1:0]       llr_abort,
+  input  logic [1:0][3:0]  llr_abort_code,
+
+  output logic             ready_valid,
+  input  logic             ready_ready,
+  output logic [2:0]       ready_slot,
+  output logic             ready_actuator,
+  output logic [3:0]       ready_sequence,
+
+  output logic             abort_valid,
+  input  logic             abort_ready,
+  output logic [15:0]      abort_status,
+  output logic             overrun,
+
+  output logic [8:0]       free_pages,
+
+  input  logic             read_valid,
+  input  logic [2:0]       read_slot,
+  input  logic [6:0]       read_block,
+  input  logic [1:0]       read_subword,
+  input  logic             read_erase,
+  output logic [383:0]     read_data,
+
+  input  logic             hard_valid,
+  input  logic [2:0]       hard_slot,
+  input  logic [5:0]       hard_pair,
+  input  logic [767:0]     hard_bits,
+
+  input  logic             map_valid,
+  output logic             map_ready,
+  input  logic             map_write,
+  input  logic [6:0]       map_block,
+  input  logic [23:0]      map_write_data,
+  output logic [23:0]      map_read_data,
+
+  input  logic             release_valid,
+  input  logic [2:0]       release_slot,
+
+  input  logic             out_read_valid,
+  output logic             out_read_ready,
+  input  logic [2:0]       out_read_slot,
+  input  logic [7:0]       out_read_word,
+  output logic             out_data_valid,
+  output logic [255:0]     out_data,
+  input  logic             out_release_valid,
+  input  logic [2:0]       out_release_slot
+);
+
+  localparam int MACROS = 7;
+
+  // Macros pair up for read capture as {0, 2}, {1, 3}, {4, 6} and {5}.
+  function automatic logic [3:0] pair_of(input logic [2:0] macro);
+    case (macro)
+      3'd0, 3'd2: return 4'b0001;
+      3'd1, 3'd3: return 4'b0010;
+      3'd4, 3'd6: return 4'b0100;
+      default:    return 4'b1000;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] lowest_word(input logic [2:0] words);
+    return {words[2] && !words[1] && !words[0], words[1] && !words[0], words[0]};
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Release inputs
+  // --------------------------------------------------------------------------
+
+  logic       release_q;
+  logic [2:0] release_slot_q;
+  logic       out_release_q;
+  logic [2:0] out_release_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_q     <= 1'b0;
+      out_release_q <= 1'b0;
+    end else begin
+      release_q     <= release_valid;
+      out_release_q <= out_release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_slot_q     <= release_slot;
+    out_release_slot_q <= out_release_slot;
+  end
+
+  // --------------------------------------------------------------------------
+  // Collection
+  // --------------------------------------------------------------------------
+
+  logic [1:0]            start_request;
+  logic [1:0]            slot_granted;
+  logic [1:0][2:0]       slot_index;
+  logic [1:0]            block_request;
+  logic [1:0]            page_granted;
+  logic [1:0][8:0]       granted_page;
+  logic [1:0]            table_write;
+  logic [1:0][2:0]       table_slot;
+  logic [1:0][1:0]       drop_valid;
+  logic [1:0][1:0][2:0]  drop_slot;
+  logic [1:0]            status_valid;
+  logic [1:0][3:0]       status_sequence;
+  logic [1:0][3:0]       status_code;
+  logic [1:0][5:0][255:0] collect_words;
+  logic [1:0][5:0]       eligible;
+  logic [1:0][8:0]       word_page;
+  logic [1:0][5:0]       written;
+  logic [1:0]            final_block;
+  logic [1:0]            stored_valid;
+  logic [1:0][2:0]       stored_slot;
+  logic [1:0][3:0]       stored_sequence;
+
+  for (genvar a = 0; a < 2; a++) begin : g_collect
+    llr_store_collect u_collect (
+      .clk             (clk),
+      .rst             (rst),
+      .test_enable     (test_enable),
+      .llr_valid       (llr_valid[a]),
+      .llr_data        (llr_data[a]),
+      .llr_first       (llr_first[a]),
+      .llr_abort       (llr_abort[a]),
+      .llr_abort_code  (llr_abort_code[a]),
+      .start_request   (start_request[a]),
+      .slot_granted    (slot_granted[a]),
+      .slot_index      (slot_index[a]),
+      .block_request   (block_request[a]),
+      .page_granted    (page_granted[a]),
+      .page            (granted_page[a]),
+      .table_write     (table_write[a]),
+      .table_slot      (table_slot[a]),
+      .drop_valid      (drop_valid[a]),
+      .drop_slot       (drop_slot[a]),
+      .status_valid    (status_valid[a]),
+      .status_sequence (status_sequence[a]),
+      .status_code     (status_code[a]),
+      .words           (collect_words[a]),
+      .eligible        (eligible[a]),
+      .word_page       (word_page[a]),
+      .written         (written[a]),
+      .final_block     (final_block[a]),
+      .stored_valid    (stored_valid[a]),
+      .stored_slot     (stored_slot[a]),
+      .stored_sequence (stored_sequence[a])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Page pool and slots
+  // --------------------------------------------------------------------------
+
+  logic [1:0] spare_count;
+  logic [8:0] spare_first;
+  logic [8:0] spare_second;
+  logic       free_valid;
+  logic [8:0] free_page;
+
+  // A block that finds no spare page finds no free page at all, because
+  // freed pages refill the spares first.
+  assign page_granted[0] = block_request[0] && (spare_count != 2'd0);
+  assign page_granted[1] = block_request[1] && (spare_count > 2'(page_granted[0]));
+  assign granted_page[0] = spare_first;
+  assign granted_page[1] = page_granted[0] ? spare_second : spare_first;
+
+  // The table takes a new page one cycle after its block completes. Nothing
+  // reads that entry sooner, since a sector is read only once complete and a
+  // dropped slot is walked two cycles after its drop at the earliest.
+
+  logic [1:0]      table_write_q;
+  logic [1:0][2:0] table_slot_q;
+  logic [1:0][8:0] table_page_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      table_write_q <= '0;
+    else
+      table_write_q <= table_write;
+  end
+
+  always_ff @(posedge clk) begin
+    table_slot_q <= table_slot;
+    table_page_q <= granted_page;
+  end
+
+  llr_store_page_pool u_page_pool (
+    .clk          (clk),
+    .rst          (rst),
+    .free_valid   (free_valid),
+    .free_page    (free_page),
+    .take         (page_granted),
+    .spare_count  (spare_count),
+    .spare_first  (spare_first),
+    .spare_second (spare_second),
+    .free_pages   (free_pages)
+  );
+
+  logic       walk_request;
+  logic [2:0] walk_slot;
+  logic [6:0] walk_block;
+  logic       take_walk;
+
+  llr_store_slot_control u_slot_control (
+    .clk               (clk),
+    .rst               (rst),
+    .start_request     (start_request),
+    .slot_granted      (slot_granted),
+    .slot_index        (slot_index),
+    .table_write       (table_write_q),
+    .table_slot        (table_slot_q),
+    .drop_valid        ({drop_valid[1], drop_valid[0]}),
+    .drop_slot         ({drop_slot[1], drop_slot[0]}),
+    .release_valid     (release_q),
+    .release_slot      (release_slot_q),
+    .out_release_valid (out_release_q),
+    .out_release_slot  (out_release_slot_q),
+    .walk_request      (walk_request),
+    .walk_slot         (walk_slot),
+    .walk_block        (walk_block),
+    .walk_granted      (take_walk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Hard-decision input
+  // --------------------------------------------------------------------------
+
+  // A block pair is written as three words in the three cycles after its
+  // page is known, so its register is free again when the next pair arrives
+  // four cycles later. Decoder LLR reads never run during an extraction, so
+  // nothing delays these words.
+
+  logic         hard_clk;
+  logic [2:0]   hard_slot_q;
+  logic [5:0]   hard_pair_q;
+  logic [767:0] hard_data;
+  logic         hard_lookup;
+  logic [2:0]   hard_pending;
+  logic [8:0]   hard_page;
+
+  clock_gate u_hard_gate (
+    .clk         (clk),
+    .enable      (hard_valid),
+    .test_enable (test_enable),
+    .clk_gated   (hard_clk)
+  );
+
+  always_ff @(posedge hard_clk) begin
+    hard_slot_q <= hard_slot;
+    hard_pair_q <= hard_pair;
+    hard_data   <= hard_bits;
+  end
+
+  // --------------------------------------------------------------------------
+  // Output-word requests
+  // --------------------------------------------------------------------------
+
+  // Word i of an output sector is word i mod 6 of the page of block i / 6.
+  // A request waits here for the table port, then with its page for its
+  // macro behind every write.
+
+  logic        request_valid;
+  logic [2:0]  request_slot;
+  logic [7:0]  request_word;
+  logic        request_take;
+  logic        out_waiting;
+  logic        write_valid;
+  logic [11:0] collect_select;
+  logic [8:0]  out_page;
+  logic [2:0]  out_word;
+  logic        out_go;
+
+  assign out_read_ready = !request_valid;
+  assign request_take   = out_read_valid && !request_valid;
+
+  always_ff @(posedge clk) begin
+    if (request_take) begin
+      request_slot <= out_read_slot;
+      request_word <= out_read_word;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Page-table port
+  // --------------------------------------------------------------------------
+
+  // The table is read in the cycle after its request is chosen, from one-hot
+  // slot and block selects, and a decoder read goes on to the macros in that
+  // same cycle. Decoder reads come first, then hard-decision pairs, output
+  // words and the freeing walk.
+
+  logic              port_decode;
+  logic              port_hard;
+  logic              port_out;
+  logic              port_walk;
+  logic [5:0]        port_slot_select;
+  logic [95:0]       port_block_select;
+  logic [6:0]        port_block;
+  logic [1:0]        port_subword;
+  logic              port_erase;
+  logic [2:0]        port_out_word;
+  logic [8:0]        table_page;
+  logic [6:0]        row_triple;
+  logic              take_decode;
+  logic              take_hard_now;
+  logic              take_hard;
+  logic              take_out;
+  logic              out_leaving;
+  logic [2:0]        next_slot;
+  logic [6:0]        next_block;
+
+  // An output word surely leaves when no decoder read and no write can
+  // stand beside it. This is stricter than its real grant, which comes too
+  // late in the cycle to steer the port.
+  assign out_leaving = out_waiting && !port_decode && (hard_pending == '0) && (collect_select == '0);
+
+  assign take_decode   = read_valid;
+  assign take_hard_now = !read_valid && hard_valid;
+  assign take_hard     = !read_valid && !hard_valid && hard_lookup;
+  assign take_out      = !read_valid && !hard_valid && !hard_lookup && request_valid && (!out_waiting || out_leaving);
+  assign take_walk     = !read_valid && !hard_valid && !hard_lookup && !(request_valid && (!out_waiting || out_leaving)) && walk_request;
+
+  always_comb begin
+    if (take_decode) begin
+      next_slot  = read_slot;
+      next_block = read_block;
+    end else if (take_hard_now) begin
+      next_slot  = hard_slot;
+      next_block = {2'b00, hard_pair[5:1]};
+    end else if (take_hard) begin
+      next_slot  = hard_slot_q;
+      next_block = {2'b00, hard_pair_q[5:1]};
+    end else if (take_out) begin
+      next_slot  = request_slot;
+      next_block = 7'(request_word / 8'd6);
+    end else begin
+      next_slot  = walk_slot;
+      next_block = walk_block;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_decode   <= 1'b0;
+      port_hard     <= 1'b0;
+      port_out      <= 1'b0;
+      port_walk     <= 1'b0;
+      hard_lookup   <= 1'b0;
+      request_valid <= 1'b0;
+    end else begin
+      port_decode   <= take_decode;
+      port_hard     <= take_hard_now || take_hard;
+      port_out      <= take_out;
+      port_walk     <= take_walk;
+      hard_lookup   <= (hard_valid && read_valid) || (hard_lookup && !take_hard);
+      request_valid <= request_take || (request_valid && !take_out);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 6; s++)
+      port_slot_select[s] <= (next_slot == 3'(s));
+    for (int c = 0; c < 96; c++)
+      port_block_select[c] <= (next_block == 7'(c));
+    port_block    <= next_block;
+    port_subword  <= read_subword;
+    port_erase    <= read_erase;
+    port_out_word <= 3'(request_word % 8'd6);
+  end
+
+  llr_store_page_table u_page_table (
+    .clk             (clk),
+    .test_enable     (test_enable),
+    .write_valid     (table_write_q),
+    .write_slot      (table_slot_q),
+    .write_page      (table_page_q),
+    .slot_select     (port_slot_select),
+    .block_select    (port_block_select),
+    .read_page       (table_page),
+    .read_row_triple (row_triple)
+  );
+
+  logic       free_q;
+  logic [8:0] free_page_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      free_q <= 1'b0;
+    else
+      free_q <= port_walk;
+  end
+
+  always_ff @(posedge clk) begin
+    free_page_q <= table_page;
+    if (port_hard)
+      hard_page <= table_page;
+    if (port_out) begin
+      out_page <= table_page;
+      out_word <= port_out_word;
+    end
+  end
+
+  assign free_valid = free_q;
+  assign free_page  = free_page_q;
+
+  // --------------------------------------------------------------------------
+  // Decoder read decode
+  // --------------------------------------------------------------------------
+
+  // This is the longest path of the store: table lookup, then the macros
+  // and addresses of both words. Page {r, c} keeps word (m + c) mod 7 in
+  // macro m, at 6r + c, less one where m + c wraps. So each macro finds
+  // from c alone which word it holds and whether that is a word read, and
+  // forms its own address as 2 * (3r + k / 2) + k mod 2 from its offset k
+  // and the 3r that comes with the lookup. No word select and no full sum
+  // stand after the lookup.
+
+  logic [2:0]             page_column;
+  logic [6:0]             first_read;
+  logic [6:0]             second_read;
+  logic [MACROS-1:0]      hit_first;
+  logic [MACROS-1:0]      hit_second;
+  logic [MACROS-1:0]      read_hit;
+  logic [MACROS-1:0][7:0] read_address;
+
+  assign page_column = table_page[2:0];
+
+  // Sub-word w starts in page word 3 * (w / 2) + w mod 2 and ends in the
+  // next one.
+  always_comb begin
+    case (port_subword)
+      2'd0:    first_read = 7'b0000001;
+      2'd1:    first_read = 7'b0000010;
+      2'd2:    first_read = 7'b0001000;
+      default: first_read = 7'b0010000;
+    endcase
+    second_read = {first_read[5:0], 1'b0};
+  end
+
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      logic [3:0] held;
+      logic [2:0] offset;
+      held            = {1'b0, page_column} + 4'(m);
+      held            = (held >= 4'd7) ? held - 4'd7 : held;
+      offset          = ({1'b0, page_column} + 4'(m) >= 4'd7) ? (page_column - 3'd1) : page_column;
+      hit_first[m]    = port_decode && first_read[held[2:0]];
+      hit_second[m]   = port_decode && second_read[held[2:0]];
+      read_hit[m]     = hit_first[m] || hit_second[m];
+      read_address[m] = {row_triple + {5'd0, offset[2:1]}, offset[0]};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write and output candidates
+  // --------------------------------------------------------------------------
+
+  // A pending hard-decision word goes first, else the collection word picked
+  // in the previous cycle. A write yields to a decoder read of its macro.
+  // Whether it went through is known only from the lookup, so the attempt is
+  // registered and settled in the next cycle, and the word in flight is not
+  // offered again meanwhile. An output word goes last and never beside a
+  // decoder read, because both use the same assembly stage.
+
+  logic [2:0]  hard_attempt;
+  logic [11:0] collect_attempt;
+  logic        attempt_blocked;
+  logic [MACROS-1:0] ram_write;
+  logic [2:0]  hard_written;
+  logic [11:0] collect_written;
+  logic [2:0]  hard_free;
+  logic        hard_active;
+  logic [2:0]  hard_pick;
+  logic [2:0]  hard_word;
+  logic [11:0] collect_eligible;
+  logic        hold_second;
+  logic        collect_actuator;
+  logic [2:0]  collect_word;
+  logic [11:0] collect_try;
+  logic [8:0]  write_page;
+  logic [2:0]  write_page_word;
+  logic [2:0]  write_macro;
+  logic [7:0]  write_address;
+  logic [2:0]  out_macro;
+  logic [7:0]  out_address;
+  logic [MACROS-1:0] write_target;
+  logic [MACROS-1:0] out_target;
+
+  // The attempt went through if its macro was written.
+  assign attempt_blocked = (ram_write == '0);
+  assign hard_written    = attempt_blocked ? 3'b000 : hard_attempt;
+  assign collect_written = attempt_blocked ? 12'd0 : collect_attempt;
+  assign written[0]      = collect_written[5:0];
+  assign written[1]      = collect_written[11:6];
+
+  assign hard_free        = hard_pending & ~hard_attempt;
+  assign hard_active      = |hard_free;
+  assign hard_pick        = lowest_word(hard_free);
+  assign hard_word        = (hard_pair_q[0] ? 3'd3 : 3'd0) + {1'b0, hard_pick[2], hard_pick[1]};
+  assign collect_eligible = {eligible[1] & {6{!hold_second}}, eligible[0]};
+  assign collect_try      = hard_active ? 12'd0 : (collect_select & collect_eligible & ~collect_attempt);
+  assign collect_actuator = |collect_select[11:6];
+
+  always_comb begin
+    collect_word = '0;
+    for (int i = 0; i < 6; i++)
+      collect_word = collect_word | ({3{collect_select[i] || collect_select[6 + i]}} & 3'(i));
+  end
+
+  assign write_valid     = hard_active || (collect_try != '0);
+  assign write_page      = hard_active ? hard_page : word_page[collect_actuator];
+  assign write_page_word = hard_active ? hard_word : collect_word;
+
+  llr_store_word_map u_write_map (
+    .page    (write_page),
+    .word    (write_page_word),
+    .macro   (write_macro),
+    .address (write_address)
+  );
+
+  llr_store_word_map u_out_map (
+    .page    (out_page),
+    .word    (out_word),
+    .macro   (out_macro),
+    .address (out_address)
+  );
+
+  assign out_go = out_waiting && !port_decode && !(write_valid && write_macro == out_macro);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hard_attempt    <= '0;
+      collect_attempt <= '0;
+      hard_pending    <= '0;
+      out_waiting     <= 1'b0;
+    end else begin
+      hard_attempt    <= hard_active ? hard_pick : 3'b000;
+      collect_attempt <= collect_try;
+      hard_pending    <= port_hard ? 3'b111 : (hard_pending & ~hard_written);
+      out_waiting     <= port_out || (out_waiting && !out_go);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Macro registers
+  // --------------------------------------------------------------------------
+
+  logic [MACROS-1:0]      ram_enable;
+  logic [MACROS-1:0][7:0] ram_address;
+  logic [255:0]           write_data;
+  logic [255:0]           write_word;
+  logic [MACROS-1:0][7:0] other_address;
+
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      write_target[m]  = write_valid && (write_macro == 3'(m));
+      out_target[m]    = out_go && (out_macro == 3'(m));
+      other_address[m] = write_target[m] ? write_address : out_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ram_enable <= '0;
+      ram_write  <= '0;
+    end else begin
+      ram_enable <= read_hit | write_target | out_target;
+      ram_write  <= write_target & ~read_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MACROS; m++)
+      ram_address[m] <= read_hit[m] ? read_address[m] : other_address[m];
+  end
+
+  always_comb begin
+    write_word = '0;
+    for (int k = 0; k < 3; k++)
+      write_word = write_word | ({256{hard_pick[k]}} & hard_data[256 * k +: 256]);
+    for (int a = 0; a < 2; a++)
+      for (int i = 0; i < 6; i++)
+        write_word = write_word | ({256{collect_try[6 * a + i]}} & collect_words[a][i]);
+  end
+
+  always_ff @(posedge clk) begin
+    write_data <= write_word;
+  end
+
+  // --------------------------------------------------------------------------
+  // Collection word choice
+  // --------------------------------------------------------------------------
+
+  // Early words of both actuators go ahead of the late ones. Words whose
+  // macro was busy are tried in turn, each once per round, so a long run of
+  // decoder reads on two macros never holds back the words of the other
+  // five. When both actuators finish a sector in the same cycle, actuator 1
+  // waits until the last block of actuator 0 is written.
+
+  localparam int ORDER [12] = '{0, 3, 2, 5, 6, 9, 8, 11, 1, 4, 7, 10};
+
+  function automatic logic [11:0] first_ranked(input logic [11:0] words);
+    logic [11:0] ranked;
+    logic [11:0] below;
+    logic [11:0] lowest;
+    logic [11:0] picked;
+    for (int r = 0; r < 12; r++)
+      ranked[r] = words[ORDER[r]];
+    below = ranked;
+    for (int shift = 1; shift < 12; shift = shift * 2)
+      below = below | (below << shift);
+    lowest = ranked & ~(below << 1);
+    picked = '0;
+    for (int r = 0; r < 12; r++)
+      picked[ORDER[r]] = lowest[r];
+    return picked;
+  endfunction
+
+  logic [11:0] remaining;
+  logic [11:0] others;
+  logic [11:0] tried;
+  logic [11:0] tried_now;
+  logic [11:0] fresh;
+  logic [11:0] collect_select_next;
+
+  assign remaining = collect_eligible & ~collect_written;
+  assign others    = remaining & ~collect_select & ~collect_try;
+  assign tried_now = (tried | collect_select) & remaining;
+  assign fresh     = others & ~tried_now;
+
+  always_comb begin
+    if (fresh != '0)
+      collect_select_next = first_ranked(fresh);
+    else if (others != '0)
+      collect_select_next = first_ranked(others);
+    else
+      collect_select_next = remaining & collect_select & ~collect_try;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      collect_select <= '0;
+      tried          <= '0;
+      hold_second    <= 1'b0;
+    end else begin
+      collect_select <= collect_select_next;
+      tried          <= (fresh != '0) ? tried_now : (remaining & collect_select);
+      hold_second    <= (final_block[0] && final_block[1]) || (hold_second && (eligible[0] != '0));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Burst map
+  // --------------------------------------------------------------------------
+
+  // Decoder reads with erasure own the map macro. The locator's accesses
+  // take the other cycles, and its read data leaves straight from the macro
+  // two cycles after acceptance, to be registered where it arrives.
+
+  logic        map_busy;
+  logic        map_take;
+  logic        map_enable;
+  logic        map_write_enable;
+  logic [7:0]  map_address;
+  logic [31:0] map_write_word;
+
+  // The upper eight bits of a map word are written as zero and never read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] map_read_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign map_busy      = port_decode && port_erase;
+  assign map_ready     = !map_busy;
+  assign map_take      = map_valid && !map_busy;
+  assign map_read_data = map_read_word[23:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      map_enable       <= 1'b0;
+      map_write_enable <= 1'b0;
+    end else begin
+      map_enable       <= map_busy || map_take;
+      map_write_enable <= map_take && map_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    map_address    <= map_busy ? {1'b0, port_block} : {1'b0, map_block};
+    map_write_word <= {8'h00, map_write_data};
+  end
+
+  // --------------------------------------------------------------------------
+  // Macros
+  // --------------------------------------------------------------------------
+
+  logic [MACROS-1:0][255:0] ram_read_data;
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_llr_ram
+    sram_256x256 u_sram (
+      .clk        (clk),
+      .enable     (ram_enable[m]),
+      .write      (ram_write[m]),
+      .address    (ram_address[m]),
+      .write_data (write_data),
+      .read_data  (ram_read_data[m])
+    );
+  end
+
+  sram_256x32 u_burst_map_sram (
+    .clk        (clk),
+    .enable     (map_enable),
+    .write      (map_write_enable),
+    .address    (map_address),
+    .write_data (map_write_word),
+    .read_data  (map_read_word)
+  );
+
+  // --------------------------------------------------------------------------
+  // Read data
+  // --------------------------------------------------------------------------
+
+  // Each pair register takes its second macro (2, 3 or 6) when that one is
+  // read.
+
+  logic [2:0] pair_member;
+  logic [3:0] pair_first;
+  logic [3:0] pair_second;
+
+  assign pair_first  = {hit_first[5], hit_first[4] || hit_first[6], hit_first[1] || hit_first[3], hit_first[0] || hit_first[2]};
+  assign pair_second = {hit_second[5], hit_second[4] || hit_second[6], hit_second[1] || hit_second[3], hit_second[0] || hit_second[2]};
+
+  assign pair_member[0] = read_hit[2] || out_target[2];
+  assign pair_member[1] = read_hit[3] || out_target[3];
+  assign pair_member[2] = read_hit[6] || out_target[6];
+
+  llr_store_read_path u_read_path (
+    .clk               (clk),
+    .rst               (rst),
+    .issue_read        (port_decode),
+    .issue_out         (out_go),
+    .issue_odd         (port_decode && port_subword[0]),
+    .issue_erase       (port_decode && port_erase),
+    .issue_pair_first  (port_decode ? pair_first : pair_of(out_macro)),
+    .issue_pair_second (pair_second),
+    .issue_member      (pair_member),
+    .ram_read_data     (ram_read_data),
+    .map_read_word     (map_read_word[23:0]),
+    .read_data         (read_data),
+    .out_data_valid    (out_data_valid)
+  );
+
+  assign out_data = read_data[255:0];
+
+  // --------------------------------------------------------------------------
+  // Ready sectors
+  // --------------------------------------------------------------------------
+
+  logic [7:0] ready_head;
+
+  llr_store_queue #(
+    .WIDTH (8),
+    .DEPTH (6)
+  ) u_ready_queue (
+    .clk        (clk),
+    .rst        (rst),
+    .push       (stored_valid),
+    .push_data  ({{stored_slot[1], 1'b1, stored_sequence[1]}, {stored_slot[0], 1'b0, stored_sequence[0]}}),
+    .head_valid (ready_valid),
+    .head_data  (ready_head),
+    .pop        (ready_ready)
+  );
+
+  assign ready_slot     = ready_head[7:5];
+  assign ready_actuator = ready_head[4];
+  assign ready_sequence = ready_head[3:0];
+
+  // --------------------------------------------------------------------------
+  // Status-only results
+  // --------------------------------------------------------------------------
+
+  logic [8:0] abort_head;
+
+  llr_store_queue #(
+    .WIDTH (9),
+    .DEPTH (4)
+  ) u_abort_queue (
+    .clk        (clk),
+    .rst        (rst),
+    .push       (status_valid),
+    .push_data  ({{1'b1, status_sequence[1], status_code[1]}, {1'b0, status_sequence[0], status_code[0]}}),
+    .head_valid (abort_valid),
+    .head_data  (abort_head),
+    .pop        (abort_ready)
+  );
+
+  assign abort_status = {1'b0, abort_head[8], abort_head[7:4], 2'b00, 4'h0, abort_head[3:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      overrun <= 1'b0;
+    else
+      overrun <= abort_valid && abort_ready && (abort_head[3:0] == 4'd3);
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // A new pair finds every word of the last one written or leaving now.
+  a_hard_room : assert property (@(posedge clk) disable iff (rst)
+    !hard_valid || (!hard_lookup && (hard_pending & ~hard_written & ~hard_attempt & ~hard_pick) == '0));
+
+  a_hard_unblocked : assert property (@(posedge clk) disable iff (rst)
+    hard_attempt == '0 || !attempt_blocked);
+
+  a_one_stored : assert property (@(posedge clk) disable iff (rst)
+    !(stored_valid[0] && stored_valid[1]));
+
+  a_select_onehot : assert property (@(posedge clk) disable iff (rst)
+    (collect_select & (collect_select - 12'd1)) == '0);
+
+endmodule
