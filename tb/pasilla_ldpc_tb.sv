@@ -1,0 +1,1430 @@
+// ----------------------------------------------------------------------------
+// pasilla_ldpc_tb.sv
+// Self-checking top-level testbench of pasilla_ldpc
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module pasilla_ldpc_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int BEATS          = 288;
+  localparam int RECORD_LINES   = BEATS + 1;
+  localparam int RECORDS_MAX    = 48;
+  localparam int EXPECT_LINES   = RECORDS_MAX * RECORD_LINES;
+  localparam int VARIABLE_LINES = 2048;
+  localparam int WRITES_MAX     = 256;
+  localparam int ERROR_LIMIT    = 12;
+  localparam int FREE_PAGES     = 298;
+
+  localparam logic [11:0] ID        = 12'h000;
+  localparam logic [11:0] CONTROL   = 12'h001;
+  localparam logic [11:0] DECODE    = 12'h002;
+  localparam logic [11:0] THRESHOLD = 12'h003;
+  localparam logic [11:0] BUDGET    = 12'h004;
+  localparam logic [11:0] COMBINE0  = 12'h010;
+  localparam logic [11:0] COMBINE1  = 12'h011;
+  localparam logic [11:0] TARGET0   = 12'h012;
+  localparam logic [11:0] TARGET1   = 12'h013;
+  localparam logic [11:0] WATER0    = 12'h020;
+  localparam logic [11:0] STATUS    = 12'h030;
+  localparam logic [11:0] SECTORS   = 12'h031;
+  localparam logic [11:0] BUSY      = 12'h032;
+  localparam logic [11:0] FREE      = 12'h033;
+  localparam logic [11:0] OVERRUNS  = 12'h034;
+
+  localparam logic [15:0] CORE_RESET_STATUS = 16'h8006;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         core_clk    = 1'b0;
+  logic         scan_clk    = 1'b0;
+  logic         core_rst_n  = 1'b0;
+  logic         test_mode   = 1'b0;
+  logic         scan_en     = 1'b0;
+  logic [31:0]  scan_in     = 32'd0;
+  logic [31:0]  scan_out;
+
+  logic         rclk0, rclk1, rclk2, rclk3;
+  logic         lane0_rst_n, lane1_rst_n, lane2_rst_n, lane3_rst_n;
+  logic         lane0_valid, lane1_valid, lane2_valid, lane3_valid;
+  logic         lane0_sync, lane1_sync, lane2_sync, lane3_sync;
+  logic [23:0]  lane0_data, lane1_data, lane2_data, lane3_data;
+
+  logic [127:0] bm_data;
+  logic [15:0]  bm_status;
+  logic         bm_valid;
+  logic         bm_ready    = 1'b1;
+
+  logic [11:0]  reg_addr    = 12'd0;
+  logic [31:0]  reg_wdata   = 32'd0;
+  logic         reg_write   = 1'b0;
+  logic         reg_req     = 1'b0;
+  logic [31:0]  reg_rdata;
+  logic         reg_ack;
+
+  pasilla_ldpc dut (
+    .core_clk    (core_clk),
+    .scan_clk    (scan_clk),
+    .core_rst_n  (core_rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .rclk0       (rclk0),
+    .lane0_rst_n (lane0_rst_n),
+    .lane0_valid (lane0_valid),
+    .lane0_sync  (lane0_sync),
+    .lane0_data  (lane0_data),
+    .rclk1       (rclk1),
+    .lane1_rst_n (lane1_rst_n),
+    .lane1_valid (lane1_valid),
+    .lane1_sync  (lane1_sync),
+    .lane1_data  (lane1_data),
+    .rclk2       (rclk2),
+    .lane2_rst_n (lane2_rst_n),
+    .lane2_valid (lane2_valid),
+    .lane2_sync  (lane2_sync),
+    .lane2_data  (lane2_data),
+    .rclk3       (rclk3),
+    .lane3_rst_n (lane3_rst_n),
+    .lane3_valid (lane3_valid),
+    .lane3_sync  (lane3_sync),
+    .lane3_data  (lane3_data),
+    .bm_data     (bm_data),
+    .bm_status   (bm_status),
+    .bm_valid    (bm_valid),
+    .bm_ready    (bm_ready),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_write   (reg_write),
+    .reg_req     (reg_req),
+    .reg_rdata   (reg_rdata),
+    .reg_ack     (reg_ack)
+  );
+
+  // ==========================================================================
+  // Lanes
+  // ==========================================================================
+
+  pasilla_ldpc_tb_lane lane0 (.clock(rclk0), .reset_n(lane0_rst_n), .valid(lane0_valid), .sync(lane0_sync), .data(lane0_data));
+  pasilla_ldpc_tb_lane lane1 (.clock(rclk1), .reset_n(lane1_rst_n), .valid(lane1_valid), .sync(lane1_sync), .data(lane1_data));
+  pasilla_ldpc_tb_lane lane2 (.clock(rclk2), .reset_n(lane2_rst_n), .valid(lane2_valid), .sync(lane2_sync), .data(lane2_data));
+  pasilla_ldpc_tb_lane lane3 (.clock(rclk3), .reset_n(lane3_rst_n), .valid(lane3_valid), .sync(lane3_sync), .data(lane3_data));
+
+  function automatic int lane_index(int lane);
+    case (lane)
+      0:       return lane0.index;
+      1:       return lane1.index;
+      2:       return lane2.index;
+      default: return lane3.index;
+    endcase
+  endfunction
+
+  function automatic int lane_length(int lane);
+    case (lane)
+      0:       return lane0.length;
+      1:       return lane1.length;
+      2:       return lane2.length;
+      default: return lane3.length;
+    endcase
+  endfunction
+
+  function automatic real lane_period(int lane);
+    case (lane)
+      0:       return lane0.period_ns;
+      1:       return lane1.period_ns;
+      2:       return lane2.period_ns;
+      default: return lane3.period_ns;
+    endcase
+  endfunction
+
+  function automatic int lane_mark(int lane, int number);
+    case (lane)
+      0:       return lane0.find_mark(number);
+      1:       return lane1.find_mark(number);
+      2:       return lane2.find_mark(number);
+      default: return lane3.find_mark(number);
+    endcase
+  endfunction
+
+  function automatic bit lane_valid_run(int lane, int first, int count);
+    case (lane)
+      0:       return lane0.valid_run(first, count);
+      1:       return lane1.valid_run(first, count);
+      2:       return lane2.valid_run(first, count);
+      default: return lane3.valid_run(first, count);
+    endcase
+  endfunction
+
+  task automatic set_lane_clock(int lane, real period, real phase);
+    case (lane)
+      0: begin lane0.period_ns = period; lane0.phase_ns = phase; lane0.running = 1'b1; end
+      1: begin lane1.period_ns = period; lane1.phase_ns = phase; lane1.running = 1'b1; end
+      2: begin lane2.period_ns = period; lane2.phase_ns = phase; lane2.running = 1'b1; end
+      default: begin lane3.period_ns = period; lane3.phase_ns = phase; lane3.running = 1'b1; end
+    endcase
+  endtask
+
+  task automatic set_lane_playing(int lane, bit playing);
+    case (lane)
+      0:       lane0.playing = playing;
+      1:       lane1.playing = playing;
+      2:       lane2.playing = playing;
+      default: lane3.playing = playing;
+    endcase
+  endtask
+
+  task automatic set_lane_sweep(int lane, real step, bit repeating);
+    case (lane)
+      0: begin lane0.sweep_step_ns = step; lane0.repeating = repeating; end
+      1: begin lane1.sweep_step_ns = step; lane1.repeating = repeating; end
+      2: begin lane2.sweep_step_ns = step; lane2.repeating = repeating; end
+      default: begin lane3.sweep_step_ns = step; lane3.repeating = repeating; end
+    endcase
+  endtask
+
+  task automatic set_lane_burst(int lane, int count, bit mark);
+    case (lane)
+      0: begin lane0.burst_mark = mark; lane0.burst = count; end
+      1: begin lane1.burst_mark = mark; lane1.burst = count; end
+      2: begin lane2.burst_mark = mark; lane2.burst = count; end
+      default: begin lane3.burst_mark = mark; lane3.burst = count; end
+    endcase
+  endtask
+
+  task automatic cut_lane(int lane);
+    case (lane)
+      0:       lane0.cut();
+      1:       lane1.cut();
+      2:       lane2.cut();
+      default: lane3.cut();
+    endcase
+  endtask
+
+  task automatic park_lane(int lane);
+    case (lane)
+      0:       lane0.park();
+      1:       lane1.park();
+      2:       lane2.park();
+      default: lane3.park();
+    endcase
+  endtask
+
+  task automatic set_lane_period(int lane, real period);
+    case (lane)
+      0:       lane0.period_ns = period;
+      1:       lane1.period_ns = period;
+      2:       lane2.period_ns = period;
+      default: lane3.period_ns = period;
+    endcase
+  endtask
+
+  task automatic pulse_lane_reset(int lane, real width_ns);
+    case (lane)
+      0:       lane0.pulse_reset(width_ns);
+      1:       lane1.pulse_reset(width_ns);
+      2:       lane2.pulse_reset(width_ns);
+      default: lane3.pulse_reset(width_ns);
+    endcase
+  endtask
+
+  task automatic release_lane_resets();
+    lane0.reset_n = 1'b1;
+    lane1.reset_n = 1'b1;
+    lane2.reset_n = 1'b1;
+    lane3.reset_n = 1'b1;
+  endtask
+
+  task automatic wait_lane_index(int lane, int target);
+    case (lane)
+      0:       lane0.wait_index(target);
+      1:       lane1.wait_index(target);
+      2:       lane2.wait_index(target);
+      default: lane3.wait_index(target);
+    endcase
+  endtask
+
+  task automatic wait_lane_edges(int lane, int count);
+    case (lane)
+      0:       lane0.wait_edges(count);
+      1:       lane1.wait_edges(count);
+      2:       lane2.wait_edges(count);
+      default: lane3.wait_edges(count);
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Run settings and reporting
+  // ==========================================================================
+
+  string  test_name     = "";
+  string  folder        = "";
+  real    period_ns     = 0.833;
+  int     errors        = 0;
+  bit     concluded     = 1'b0;
+  bit     monitoring    = 1'b0;
+  longint core_cycles   = 0;
+  longint release_cycle = 0;
+  real    watchdog_ns   = 200000.0;
+
+  function automatic real now_us();
+    return $realtime / 1000.0;
+  endfunction
+
+  function automatic void conclude();
+    if (concluded) return;
+    concluded = 1'b1;
+    $display("SUMMARY test %s transfers %0d checked %0d errors %0d at %0.2f us", test_name, transfers_seen,
+             transfers_checked, errors, now_us());
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors, first one above)", errors);
+    $finish;
+  endfunction
+
+  function automatic void fail(string text);
+    if (concluded) return;
+    errors++;
+    $display("ERROR %0.3f us: %s", now_us(), text);
+    if (errors >= ERROR_LIMIT) conclude();
+  endfunction
+
+  function automatic bit file_exists(string path);
+    int file;
+    file = $fopen(path, "r");
+    if (file == 0) return 1'b0;
+    $fclose(file);
+    return 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Core clock
+  // ==========================================================================
+
+  initial begin
+    real edge_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.833;
+    edge_ns = period_ns / 2.0;
+    forever begin
+      #(edge_ns - $realtime);
+      core_clk = ~core_clk;
+      edge_ns = edge_ns + period_ns / 2.0;
+    end
+  end
+
+  always @(posedge core_clk) core_cycles++;
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  bit port_taken = 1'b0;
+
+  task automatic take_port();
+    while (port_taken) #(1.0);
+    port_taken = 1'b1;
+  endtask
+
+  // Address, data and direction are set 2 ns ahead of the request and held
+  // until the next access.
+  task automatic raise_request(input bit write, input logic [11:0] address, input logic [31:0] data);
+    reg_addr  = address;
+    reg_write = write;
+    reg_wdata = write ? data : ~data;
+    #(2.0);
+    reg_req = 1'b1;
+  endtask
+
+  // The waits resume on reg_ack or a core clock edge, which are time steps
+  // anyway, so an access adds no steps of its own.
+  task automatic wait_ack(input bit level, input real limit_ns);
+    real began;
+    began = $realtime;
+    while (reg_ack !== level && $realtime - began < limit_ns) @(reg_ack or posedge core_clk);
+  endtask
+
+  task automatic finish_request(input logic [11:0] address, input real limit_ns, output logic [31:0] read_data);
+    wait_ack(1'b1, limit_ns);
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("register port: no reg_ack within %0.0f ns for address 0x%03h", limit_ns, address));
+      reg_req = 1'b0;
+      read_data = 32'd0;
+      return;
+    end
+    read_data = reg_rdata;
+    #(0.5);
+    if (reg_rdata !== read_data)
+      fail($sformatf("register port: reg_rdata moved from 0x%08h to 0x%08h while reg_ack was high", read_data, reg_rdata));
+    reg_req = 1'b0;
+    wait_ack(1'b0, limit_ns);
+    if (reg_ack !== 1'b0) fail($sformatf("register port: reg_ack stayed high after reg_req fell, address 0x%03h", address));
+  endtask
+
+  task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data);
+    take_port();
+    raise_request(write, address, data);
+    finish_request(address, 200.0, read_data);
+    port_taken = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    register_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    register_access(1'b0, address, 32'h0F0F_5A5A, data);
+  endtask
+
+  task automatic check_register(input logic [11:0] address, input logic [31:0] expected, input string label);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected)
+      fail($sformatf("register 0x%03h (%s) reads 0x%08h, wanted 0x%08h", address, label, data, expected));
+  endtask
+
+  always @(posedge reg_ack)
+    if (monitoring && !reg_req) fail("register port: reg_ack rose without a request");
+
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+
+  logic [127:0] expect_a0 [EXPECT_LINES];
+  logic [127:0] expect_a1 [EXPECT_LINES];
+  logic [127:0] variable_lines [VARIABLE_LINES];
+  logic [43:0]  register_writes [WRITES_MAX];
+
+  int record_count [2]  = '{0, 0};
+  bit record_done  [2][RECORDS_MAX];
+  int variable_count    = 0;
+  int write_count       = 0;
+
+  logic [31:0] control_value = 32'h0000_000B;
+  logic [31:0] decode_value  = 32'h0000_0306;
+  logic [31:0] combine_value [2] = '{32'h0003_4404, 32'h0003_4404};
+
+  function automatic logic [127:0] expected_line(int actuator, int line);
+    return actuator == 0 ? expect_a0[line] : expect_a1[line];
+  endfunction
+
+  function automatic logic [127:0] record_head(int actuator, int record);
+    return expected_line(actuator, record * RECORD_LINES);
+  endfunction
+
+  task automatic load_expectations(int actuator);
+    string path;
+    logic [127:0] head;
+    path = $sformatf("%s/expect_a%0d.hex", folder, actuator);
+    record_count[actuator] = 0;
+    if (!file_exists(path)) begin
+      $display("NOTE no results listed for actuator %0d", actuator);
+      return;
+    end
+    if (actuator == 0) begin
+      foreach (expect_a0[line]) expect_a0[line] = '1;
+      $readmemh(path, expect_a0);
+    end else begin
+      foreach (expect_a1[line]) expect_a1[line] = '1;
+      $readmemh(path, expect_a1);
+    end
+    while (record_count[actuator] < RECORDS_MAX && record_head(actuator, record_count[actuator]) != '1) begin
+      head = record_head(actuator, record_count[actuator]);
+      if (head[127:18] != 0 || !head[15])
+        fail($sformatf("%s: record %0d starts with 0x%032h", path, record_count[actuator], head));
+      if (head[16] != (head[3:0] <= 4'd2))
+        fail($sformatf("%s: record %0d data flag disagrees with code %0d", path, record_count[actuator], head[3:0]));
+      record_count[actuator]++;
+    end
+    if (record_count[actuator] == RECORDS_MAX) fail($sformatf("%s: no end record within %0d records", path, RECORDS_MAX));
+  endtask
+
+  task automatic load_variable_outcomes();
+    string path;
+    bit    needed;
+    needed = 1'b0;
+    for (int actuator = 0; actuator < 2; actuator++)
+      for (int record = 0; record < record_count[actuator]; record++)
+        if (record_head(actuator, record)[17]) needed = 1'b1;
+    if (!needed) return;
+    path = {folder, "/variable.hex"};
+    if (!file_exists(path)) begin
+      fail("a record is marked variable but variable.hex is missing");
+      return;
+    end
+    foreach (variable_lines[line]) variable_lines[line] = '1;
+    $readmemh(path, variable_lines);
+    while (variable_count < VARIABLE_LINES && variable_lines[variable_count] != '1) variable_count++;
+    if (variable_count == VARIABLE_LINES) fail("variable.hex has no end line");
+  endtask
+
+  task automatic load_register_writes();
+    string path;
+    path = {folder, "/regs.hex"};
+    if (!file_exists(path)) begin
+      fail("regs.hex is missing");
+      return;
+    end
+    foreach (register_writes[line]) register_writes[line] = {12'hEEE, 32'd0};
+    $readmemh(path, register_writes);
+    while (write_count < WRITES_MAX && register_writes[write_count][43:32] != 12'hFFF) begin
+      if (register_writes[write_count][43:32] == 12'hEEE) begin
+        fail("regs.hex ends without the FFF line");
+        write_count = 0;
+        return;
+      end
+      write_count++;
+    end
+  endtask
+
+  task automatic load_lane(int lane);
+    string path;
+    int    count;
+    path = $sformatf("%s/lane%0d.hex", folder, lane);
+    case (lane)
+      0:       lane0.load(path, count);
+      1:       lane1.load(path, count);
+      2:       lane2.load(path, count);
+      default: lane3.load(path, count);
+    endcase
+    if (count < 0) fail($sformatf("lane%0d.hex is missing", lane));
+    else begin
+      case (lane)
+        0:       if (lane0.format_error()) fail("lane0.hex has a line wider than 26 bits");
+        1:       if (lane1.format_error()) fail("lane1.hex has a line wider than 26 bits");
+        2:       if (lane2.format_error()) fail("lane2.hex has a line wider than 26 bits");
+        default: if (lane3.format_error()) fail("lane3.hex has a line wider than 26 bits");
+      endcase
+    end
+  endtask
+
+  // ==========================================================================
+  // Buffer-manager monitor
+  // ==========================================================================
+
+  logic [127:0] received [BEATS];
+  int           beat_count          = 0;
+  bit           stalled             = 1'b0;
+  logic [127:0] held_data           = '0;
+  logic [15:0]  held_status         = '0;
+  bit           reset_beat_pending  = 1'b0;
+  int           reset_cycles        = 0;
+  int           transfers_seen      = 0;
+  int           transfers_checked   = 0;
+  int           decoded_count       = 0;
+  int           overrun_count       = 0;
+  logic [1:0]   slip_seen           = 2'b00;
+  logic [1:0]   forbid_ok           = 2'b00;
+  logic [15:0]  checked_statuses [$];
+
+  // Back-pressure
+  bit           ready_random        = 1'b0;
+  bit           ready_hold          = 1'b0;
+  logic [15:0]  ready_lfsr          = 16'hACE1;
+  int           ready_stall         = 0;
+
+  // bm_ready changes 0.2 ns after the clock edge, and only when its value
+  // changes, because every extra time step is costly with this many gated
+  // clocks. The pattern advances only while a beat is offered.
+  logic ready_next;
+
+  always @(posedge core_clk) begin
+    if (ready_random && bm_valid) begin
+      ready_lfsr = {ready_lfsr[14:0], ready_lfsr[15] ^ ready_lfsr[13] ^ ready_lfsr[12] ^ ready_lfsr[10]};
+      if (ready_stall > 0) ready_stall--;
+      else if (ready_lfsr[15:10] == 6'd0) ready_stall = 24;
+    end
+    ready_next = !ready_hold && (!ready_random || (ready_stall == 0 && (ready_lfsr[0] ^ ready_lfsr[5])));
+    if (ready_next != bm_ready) begin
+      #(0.2);
+      bm_ready = ready_next;
+    end
+  end
+
+  // CRC-32 of the 288 beats, low byte of each beat first
+  function automatic logic [31:0] transfer_crc(bit has_data);
+    logic [31:0] crc;
+    logic [127:0] beat;
+    crc = 32'hFFFF_FFFF;
+    for (int index = 0; index < BEATS; index++) begin
+      beat = has_data ? received[index] : '0;
+      for (int bytes = 0; bytes < 16; bytes++) begin
+        crc = crc ^ {24'd0, beat[8 * bytes +: 8]};
+        for (int bit_index = 0; bit_index < 8; bit_index++)
+          crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+      end
+    end
+    return ~crc;
+  endfunction
+
+  function automatic int first_pending(int actuator);
+    for (int record = 0; record < record_count[actuator]; record++)
+      if (!record_done[actuator][record]) return record;
+    return -1;
+  endfunction
+
+  // An abort is reported when it happens, so a status-only result may pass
+  // decoded sectors of its own actuator that are still in the decoder.
+  function automatic int match_record(logic [15:0] status, bit status_only);
+    int actuator;
+    logic [127:0] head;
+    actuator = status[14];
+    if (status_only) begin
+      for (int record = 0; record < record_count[actuator]; record++) begin
+        if (record_done[actuator][record]) continue;
+        head = record_head(actuator, record);
+        if (!head[16] && head[13:10] == status[13:10]) return record;
+        if (!head[16]) break;
+      end
+    end
+    return first_pending(actuator);
+  endfunction
+
+  function automatic void compare_record(int actuator, int record, logic [15:0] status, bit status_only);
+    logic [127:0] head;
+    logic [127:0] expected;
+    logic [127:0] got;
+    logic [31:0]  crc;
+    bit           has_data;
+    int           base;
+    int           wrong;
+    int           first_wrong;
+    bit           found;
+    string        verdict;
+
+    base     = record * RECORD_LINES;
+    head     = expected_line(actuator, base);
+    has_data = head[16];
+    record_done[actuator][record] = 1'b1;
+    verdict  = "ok";
+
+    if (status[3:0] == 4'd3 && head[3:0] != 4'd3)
+      fail($sformatf("a%0d sector %0d: overrun (status 0x%04h) where the model has status 0x%04h", actuator,
+                     status[13:10], status, head[15:0]));
+
+    if (has_data == status_only) begin
+      fail($sformatf("a%0d record %0d: %0d beats received where the model has %0d (status 0x%04h, received 0x%04h)",
+                     actuator, record, beat_count, has_data ? BEATS : 1, head[15:0], status));
+      verdict = "bad";
+    end
+
+    if (!head[17]) begin
+      if (status !== head[15:0]) begin
+        fail($sformatf("a%0d record %0d: status 0x%04h, model 0x%04h", actuator, record, status, head[15:0]));
+        verdict = "bad";
+      end
+      wrong = 0;
+      first_wrong = -1;
+      for (int index = 0; index < (status_only ? 1 : BEATS); index++) begin
+        expected = expected_line(actuator, base + 1 + index);
+        got = received[index];
+        if (got !== expected) begin
+          if (first_wrong < 0) first_wrong = index;
+          wrong++;
+        end
+      end
+      if (first_wrong >= 0) begin
+        fail($sformatf("a%0d record %0d status 0x%04h: %0d beats differ, first beat %0d model %032h received %032h",
+                       actuator, record, status, wrong, first_wrong,
+                       expected_line(actuator, base + 1 + first_wrong), received[first_wrong]));
+        verdict = "bad";
+      end
+    end else begin
+      crc = transfer_crc(!status_only);
+      found = 1'b0;
+      for (int line = 0; line < variable_count; line++) begin
+        if (variable_lines[line][100] == status[14] && variable_lines[line][99:96] == status[13:10] &&
+            variable_lines[line][65:64] == status[9:8] && variable_lines[line][51:48] == status[7:4] &&
+            variable_lines[line][35:32] == status[3:0] && variable_lines[line][31:0] == crc)
+          found = 1'b1;
+      end
+      if (status[15:10] !== head[15:10] || !found) begin
+        fail($sformatf("a%0d record %0d: status 0x%04h with data CRC 0x%08h is not an outcome the model allows",
+                       actuator, record, status, crc));
+        verdict = "bad";
+      end else if (status == head[15:0]) begin
+        fail($sformatf("a%0d record %0d: status 0x%04h is the outcome with every piece of work admitted, so the page budget never bound",
+                       actuator, record, status));
+        verdict = "bad";
+      end else begin
+        verdict = "ok (one of the allowed outcomes)";
+      end
+    end
+
+    if (forbid_ok[actuator] && status[13:10] == 4'd0 && status[3:0] == 4'd0)
+      fail($sformatf("a%0d sector %0d reports ok (status 0x%04h) although it carries no information",
+                     actuator, status[13:10], status));
+
+    $display("TRANSFER %0.2f us a%0d sector %0d status 0x%04h beats %0d %s", now_us(), actuator, status[13:10],
+             status, beat_count, verdict);
+  endfunction
+
+  function automatic void finish_transfer(logic [15:0] status);
+    int  actuator;
+    int  record;
+    bit  status_only;
+    transfers_seen++;
+    status_only = beat_count == 1;
+    actuator = status[14];
+
+    if (!status_only && beat_count != BEATS) begin
+      fail($sformatf("transfer of %0d beats ends with status 0x%04h", beat_count, status));
+      return;
+    end
+
+    if (reset_beat_pending) begin
+      reset_beat_pending = 1'b0;
+      if (status == CORE_RESET_STATUS && status_only && received[0] == '0) begin
+        record = first_pending(0);
+        if (record >= 0 && record_head(0, record)[15:0] == CORE_RESET_STATUS) record_done[0][record] = 1'b1;
+        $display("TRANSFER %0.2f us core reset beat 0x%04h ok", now_us(), status);
+        transfers_checked++;
+        return;
+      end
+      fail($sformatf("first result after core reset has status 0x%04h and %0d beats, wanted one beat 0x8006",
+                     status, beat_count));
+    end
+
+    if (status_only && received[0] != '0)
+      fail($sformatf("status-only beat 0x%04h carries data %032h", status, received[0]));
+    if (status[3:0] <= 4'd2 && !status_only) decoded_count++;
+    if (status[3:0] == 4'd3) overrun_count++;
+    if (status[3:0] == 4'd5) slip_seen[actuator] = 1'b1;
+
+    record = match_record(status, status_only);
+    if (record < 0) begin
+      fail($sformatf("unexpected transfer: status 0x%04h, %0d beats, no result of actuator %0d left in the model",
+                     status, beat_count, actuator));
+      return;
+    end
+    compare_record(actuator, record, status, status_only);
+    transfers_checked++;
+    checked_statuses.push_back(status);
+  endfunction
+
+  // A core reset drops every result still in the block. The model lists the
+  // sectors after the reset from number 0 again, so pending records up to the
+  // next record of sector 0 are taken as lost.
+  function automatic void drop_lost_records();
+    int start;
+    for (int actuator = 0; actuator < 2; actuator++) begin
+      start = first_pending(actuator);
+      if (start < 0) continue;
+      for (int record = start + 1; record < record_count[actuator]; record++) begin
+        if (!record_done[actuator][record] && record_head(actuator, record)[13:10] == 4'd0) begin
+          for (int lost = start; lost < record; lost++) begin
+            if (!record_done[actuator][lost])
+              $display("NOTE a%0d record %0d (status 0x%04h) lost to the core reset", actuator, lost,
+                       record_head(actuator, lost)[15:0]);
+            record_done[actuator][lost] = 1'b1;
+          end
+          break;
+        end
+      end
+    end
+  endfunction
+
+  always @(negedge core_rst_n) begin
+    if (monitoring) begin
+      if (beat_count != 0) $display("NOTE core reset cut a transfer after %0d beats", beat_count);
+      beat_count         = 0;
+      stalled            = 1'b0;
+      reset_beat_pending = 1'b1;
+      decoded_count      = 0;
+      overrun_count      = 0;
+      slip_seen          = 2'b00;
+      drop_lost_records();
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) reset_cycles++;
+    else reset_cycles = 0;
+
+    if (monitoring && !concluded) begin
+      if (!core_rst_n) begin
+        if (reset_cycles > 5 && bm_valid) fail("bm_valid is high during core reset");
+        if (reset_cycles > 5 && reg_ack) fail("reg_ack is high during core reset");
+        stalled = 1'b0;
+      end else begin
+        if (stalled && !bm_valid)
+          fail($sformatf("bm_valid fell while bm_ready was low (beat %0d)", beat_count));
+        else if (stalled && (bm_data !== held_data || bm_status !== held_status))
+          fail($sformatf("beat %0d changed while bm_ready was low: status 0x%04h to 0x%04h, data %032h to %032h",
+                         beat_count, held_status, bm_status, held_data, bm_data));
+        stalled     = bm_valid && !bm_ready;
+        held_data   = bm_data;
+        held_status = bm_status;
+
+        if (bm_valid && bm_ready) begin
+          if (beat_count == BEATS) begin
+            fail("transfer runs past 288 beats without a last-beat marker");
+            beat_count = 0;
+          end
+          received[beat_count] = bm_data;
+          beat_count++;
+          if (bm_status[15]) begin
+            finish_transfer(bm_status);
+            beat_count = 0;
+          end else if (bm_status != 16'd0) begin
+            fail($sformatf("beat %0d carries status 0x%04h without the last-beat marker", beat_count - 1, bm_status));
+          end
+        end
+      end
+    end
+  end
+
+  function automatic bit all_received();
+    for (int actuator = 0; actuator < 2; actuator++)
+      if (first_pending(actuator) >= 0) return 1'b0;
+    return !reset_beat_pending;
+  endfunction
+
+  function automatic void report_missing();
+    int record;
+    if (reset_beat_pending) fail("no core reset beat after the last core reset");
+    for (int actuator = 0; actuator < 2; actuator++) begin
+      record = first_pending(actuator);
+      if (record >= 0)
+        fail($sformatf("a%0d record %0d (status 0x%04h) never arrived", actuator, record,
+                       record_head(actuator, record)[15:0]));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Register reads that follow results
+  // ==========================================================================
+
+  bit          follow_busy     = 1'b0;
+  bit          figure_run      = 1'b0;
+  bit          locator_seen    = 1'b0;
+  int          figure_points   = 0;
+  logic [31:0] busy_first      = 0;
+  logic [31:0] sectors_first   = 0;
+  logic [31:0] busy_last       = 0;
+  logic [31:0] sectors_last    = 0;
+
+  initial begin
+    logic [15:0] status;
+    logic [31:0] busy;
+    logic [31:0] sectors;
+    logic [31:0] flags;
+    forever begin
+      while (checked_statuses.size() == 0) @(posedge core_clk);
+      follow_busy = 1'b1;
+      status = checked_statuses.pop_front();
+
+      // Throughput sample
+      if (figure_run && !locator_seen) begin
+        if (status[9:8] != 2'd0) begin
+          locator_seen = 1'b1;
+        end else if (status[3:0] <= 4'd2 && status[7:4] == 4'd6) begin
+          read_register(BUSY, busy);
+          read_register(SECTORS, sectors);
+          if (figure_points == 0) begin
+            busy_first    = busy;
+            sectors_first = sectors;
+          end
+          busy_last    = busy;
+          sectors_last = sectors;
+          figure_points++;
+        end
+      end
+
+      // Sticky slip bit
+      if (status[3:0] == 4'd5) begin
+        read_register(STATUS, flags);
+        if (!flags[status[14]])
+          fail($sformatf("STATUS reads 0x%08h after a slip of actuator %0d", flags, status[14]));
+      end
+
+      follow_busy = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Reset and configuration
+  // ==========================================================================
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    #(120.3);
+    core_rst_n = 1'b1;
+    release_lane_resets();
+    release_cycle = core_cycles;
+    reset_beat_pending = 1'b1;
+    monitoring = 1'b1;
+  endtask
+
+  task automatic note_configuration(logic [11:0] address, logic [31:0] data);
+    case (address)
+      CONTROL:  control_value = data;
+      DECODE:   decode_value = data;
+      COMBINE0: combine_value[0] = data;
+      COMBINE1: combine_value[1] = data;
+      default:  ;
+    endcase
+  endtask
+
+  task automatic apply_register_writes();
+    for (int line = 0; line < write_count; line++) begin
+      write_register(register_writes[line][43:32], register_writes[line][31:0]);
+      note_configuration(register_writes[line][43:32], register_writes[line][31:0]);
+    end
+  endtask
+
+  task automatic start_lanes(real actuator1_delay_ns);
+    set_lane_playing(0, 1'b1);
+    set_lane_playing(1, 1'b1);
+    if (actuator1_delay_ns > 0.0) #(actuator1_delay_ns);
+    set_lane_playing(2, 1'b1);
+    set_lane_playing(3, 1'b1);
+  endtask
+
+  int idle_resets = 0;
+
+  function automatic bit lanes_done();
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_index(lane) < lane_length(lane)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int active_actuator();
+    if (lane_mark(0, 0) >= 0) return 0;
+    if (lane_mark(2, 0) >= 0) return 1;
+    return -1;
+  endfunction
+
+  // ==========================================================================
+  // Register run
+  // ==========================================================================
+
+  logic [11:0] register_list [19] = '{ID, CONTROL, DECODE, THRESHOLD, BUDGET, COMBINE0, COMBINE1, TARGET0, TARGET1,
+                                      WATER0, WATER0 + 12'd1, WATER0 + 12'd2, WATER0 + 12'd3, STATUS, SECTORS, BUSY,
+                                      FREE, OVERRUNS, 12'h005};
+
+  logic [11:0] unused_list [6] = '{12'h005, 12'h00F, 12'h014, 12'h024, 12'h035, 12'hFFF};
+
+  function automatic logic [31:0] reset_value(logic [11:0] address);
+    case (address)
+      ID:                  return 32'h4C44_0060;
+      CONTROL:             return 32'h0000_000B;
+      DECODE:              return 32'h0000_0306;
+      THRESHOLD:           return 32'h0000_0100;
+      BUDGET:              return 32'h0000_1512;
+      COMBINE0, COMBINE1:  return 32'h0003_4404;
+      TARGET0, TARGET1:    return 32'h0002_2662;
+      FREE:                return FREE_PAGES;
+      default:             return 32'd0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] writable_mask(logic [11:0] address);
+    case (address)
+      CONTROL:             return 32'h0000_000F;
+      DECODE:              return 32'h0000_030F;
+      THRESHOLD:           return 32'h0000_1FFF;
+      BUDGET:              return 32'h0000_FFFF;
+      COMBINE0, COMBINE1:  return 32'h0007_FF1F;
+      TARGET0, TARGET1:    return 32'h0007_FFFF;
+      default:             return 32'd0;
+    endcase
+  endfunction
+
+  // An iteration limit of 0 reads as 1.
+  function automatic logic [31:0] read_back(logic [11:0] address, logic [31:0] written);
+    logic [31:0] value;
+    value = written & writable_mask(address);
+    if (address == DECODE && value[3:0] == 4'd0) value[3:0] = 4'd1;
+    return value;
+  endfunction
+
+  task automatic registers_before_traffic();
+    logic [11:0] address;
+    logic [31:0] flags;
+    int          actuator;
+    int          reference;
+
+    // Reset values
+    foreach (register_list[index])
+      check_register(register_list[index], reset_value(register_list[index]), "reset value");
+
+    // Write and read back
+    for (int index = 0; index < 9; index++) begin
+      address = register_list[index];
+      if (writable_mask(address) == 0) continue;
+      write_register(address, 32'hFFFF_FFFF);
+      check_register(address, read_back(address, 32'hFFFF_FFFF), "all ones written");
+      write_register(address, 32'h0000_0000);
+      check_register(address, read_back(address, 32'h0000_0000), "zero written");
+      write_register(address, 32'h5A5A_A5A5);
+      check_register(address, read_back(address, 32'h5A5A_A5A5), "pattern written");
+      write_register(address, 32'hA5A5_5A5A);
+      check_register(address, read_back(address, 32'hA5A5_5A5A), "pattern written");
+      write_register(address, reset_value(address));
+      check_register(address, reset_value(address), "reset value restored");
+    end
+
+    // Read-only and unused addresses ignore writes
+    foreach (register_list[index]) begin
+      address = register_list[index];
+      if (writable_mask(address) != 0 || address == STATUS) continue;
+      write_register(address, 32'hFFFF_FFFF);
+      check_register(address, reset_value(address), "read-only, after a write of all ones");
+    end
+    foreach (unused_list[index]) begin
+      write_register(unused_list[index], 32'hFFFF_FFFF);
+      check_register(unused_list[index], 32'd0, "unused address, after a write of all ones");
+    end
+
+    // Lone mark held past 64 samples sets the slip bit
+    actuator = lane_mark(2, 0) < 0 ? 1 : 0;
+    reference = 2 * actuator;
+    set_lane_burst(reference, 24, 1'b1);
+    wait_cycles(200);
+    read_register(STATUS, flags);
+    if (flags[1:0] != (2'b01 << actuator))
+      fail($sformatf("STATUS reads 0x%08h after a lone mark on lane %0d, wanted slip bit %0d", flags, reference, actuator));
+    write_register(STATUS, 32'h0000_0000);
+    check_register(STATUS, 32'h1 << actuator, "slip bit after a write of zero");
+    write_register(STATUS, 32'h0000_003C | (32'h1 << (1 - actuator)));
+    check_register(STATUS, 32'h1 << actuator, "slip bit after writing ones to other bits");
+    write_register(STATUS, 32'h1 << actuator);
+    check_register(STATUS, 32'd0, "slip bit after a write of one");
+  endtask
+
+  task automatic registers_in_traffic();
+    logic [31:0] water;
+    int          reference;
+    reference = active_actuator() == 1 ? 2 : 0;
+    wait_lane_index(reference, lane_length(reference) / 2);
+    read_register(WATER0 + 12'(reference), water);
+    if (water[7:4] == 4'd0 || water[3:0] > water[7:4] || water[7:4] > 4'd8)
+      fail($sformatf("WATER%0d reads 0x%08h while lane %0d streams", reference, water, reference));
+  endtask
+
+  task automatic registers_after_traffic();
+    logic [31:0] water;
+    int          reference;
+    reference = active_actuator() == 1 ? 2 : 0;
+    read_register(WATER0 + 12'(reference), water);
+    if (water[7:4] == 4'd0)
+      fail($sformatf("WATER%0d reads 0x%08h, with no highest fill from the traffic since the last read", reference,
+                     water));
+    check_register(WATER0 + 12'(reference), 32'd0, "watermark restarted by the previous read on an idle lane");
+  endtask
+
+  // ==========================================================================
+  // Other scenarios
+  // ==========================================================================
+
+  // Combining weights of 0 for the first sector of actuator 1, written
+  // before its mark and restored in the middle of that sector
+  task automatic erased_weights();
+    forbid_ok = 2'b11;
+    if (lane_mark(0, 0) < 0 || lane_mark(2, 1) < 0) begin
+      fail("erased: lane 0 needs a sector and lane 2 two");
+      return;
+    end
+    write_register(COMBINE1, combine_value[1] & ~32'h0000_FF00);
+  endtask
+
+  task automatic erased_scenario();
+    int marks [2];
+    for (int number = 0; number < 2; number++) marks[number] = lane_mark(2, number);
+    wait_lane_index(2, marks[0] + (marks[1] - marks[0]) / 2);
+    write_register(COMBINE1, combine_value[1]);
+  endtask
+
+  // Reset of one lane inside the sector that the model reports as lane reset
+  task automatic lane_reset_in_sector(int lane, real width_ns, int offset_words);
+    int actuator;
+    int record;
+    int sector;
+    int mark;
+    int start;
+    int release_line;
+    logic [127:0] head;
+
+    actuator = lane / 2;
+    sector = -1;
+    for (record = 0; record < record_count[actuator]; record++) begin
+      head = record_head(actuator, record);
+      if (head[3:0] == 4'd4) begin
+        sector = head[13:10];
+        break;
+      end
+    end
+    if (sector < 0) begin
+      $display("NOTE no lane-reset result for actuator %0d, so lane %0d is reset after its stream", actuator, lane);
+      lane_reset_idle(lane, width_ns);
+      return;
+    end
+    mark = lane_mark(lane, sector);
+    if (mark < 0) begin
+      fail($sformatf("lane_reset: lane %0d has no mark for sector %0d", lane, sector));
+      return;
+    end
+    start = mark + offset_words;
+    release_line = start + int'(width_ns / lane_period(lane));
+    if (!lane_valid_run(lane, release_line, 12))
+      fail($sformatf("lane_reset: lane %0d has no words where its reset ends (line %0d)", lane, release_line));
+    wait_lane_index(lane, start);
+    #(lane_period(lane) * 0.6);
+    $display("RESET %0.2f us lane %0d for %0.1f ns inside sector %0d", now_us(), lane, width_ns, sector);
+    pulse_lane_reset(lane, width_ns);
+  endtask
+
+  // Reset of an idle lane, then words from the first cycle its reset can end
+  task automatic lane_reset_idle(int lane, real width_ns);
+    logic [31:0] water;
+    wait_lane_index(lane, lane_length(lane));
+    wait_lane_edges(lane, 40);
+    read_register(WATER0 + 12'(lane), water);
+    wait_lane_edges(lane, 1);
+    #(lane_period(lane) * 0.6);
+    $display("RESET %0.2f us lane %0d for %0.1f ns after its stream", now_us(), lane, width_ns);
+    pulse_lane_reset(lane, width_ns);
+    wait_lane_edges(lane, 4);
+    set_lane_burst(lane, 12, 1'b0);
+    wait_lane_edges(lane, 24);
+    wait_cycles(20);
+    read_register(WATER0 + 12'(lane), water);
+    if (water[7:4] == 4'd0)
+      fail($sformatf("WATER%0d reads 0x%08h: no word reached the core after the lane reset", lane, water));
+    park_lane(lane);
+    idle_resets++;
+  endtask
+
+  // Actuator 1 starts at 375 MHz for the short pulse and then runs at
+  // 750 MHz, since its aborted sector is cut short and the sector after it
+  // only has to prove that the lanes are paired again.
+  task automatic lane_reset_scenario();
+    fork
+      begin
+        lane_reset_in_sector(1, 1000.0, 200);
+        park_lane(1);
+      end
+      begin
+        lane_reset_in_sector(2, 4.5, 200);
+        wait_lane_edges(2, 32);
+        set_lane_period(2, 1.3333);
+        set_lane_period(3, 1.3333);
+        park_lane(2);
+      end
+      lane_reset_idle(0, 5.0);
+      lane_reset_idle(3, 5.0);
+    join_none
+  endtask
+
+  // Core reset in the middle of a transfer held by bm_ready, with a request
+  // pending at release. The sector cut by the reset is decoded with one
+  // iteration, so that the next sector can follow it closely.
+  localparam int CUT_BEATS = 100;
+
+  task automatic core_reset_prepare();
+    write_register(DECODE, 32'h0000_0001);
+  endtask
+
+  task automatic core_reset_scenario();
+    logic [31:0] data;
+    logic [11:0] probe;
+    while (reset_beat_pending) @(posedge core_clk);
+    while (!(bm_valid && bm_ready && beat_count == CUT_BEATS)) @(posedge core_clk);
+    ready_hold = 1'b1;
+    write_register(THRESHOLD, 32'h0000_0ABC);
+    wait_cycles(10);
+    #(0.3);
+    $display("RESET %0.2f us core, a result held by bm_ready after %0d beats", now_us(), beat_count);
+    core_rst_n = 1'b0;
+    #(20.0);
+
+    probe = THRESHOLD;
+    take_port();
+    raise_request(1'b0, probe, 32'd0);
+    ready_hold = 1'b0;
+    #(3.1);
+    core_rst_n = 1'b1;
+    if (lane_index(0) >= lane_mark(0, 1))
+      fail("core_reset: the next sector's mark was played before the core reset ended");
+    finish_request(probe, 200.0, data);
+    port_taken = 1'b0;
+    if (data !== reset_value(probe))
+      fail($sformatf("first access after core reset: 0x%03h reads 0x%08h, wanted its reset value 0x%08h", probe,
+                     data, reset_value(probe)));
+    check_register(SECTORS, 32'd0, "after core reset");
+    check_register(FREE, FREE_PAGES, "after core reset");
+    apply_register_writes();
+  endtask
+
+  // The second sectors only fill the store while the failing sector is
+  // decoded. Once its result is out they are abandoned by resets of lanes 1
+  // and 3, and the rest of their words is not played.
+  task automatic budget_scenario();
+    int actuator;
+    int record;
+    int sector;
+    logic [127:0] head;
+    actuator = -1;
+    for (int side = 0; side < 2 && actuator < 0; side++)
+      for (record = 0; record < record_count[side]; record++)
+        if (record_head(side, record)[17]) begin
+          actuator = side;
+          break;
+        end
+    if (actuator < 0) begin
+      fail("budget: no variable record");
+      return;
+    end
+    while (!record_done[actuator][record]) @(posedge core_clk);
+
+    for (int lane = 1; lane < 4; lane += 2) begin
+      sector = -1;
+      for (int other = 0; other < record_count[lane / 2]; other++) begin
+        head = record_head(lane / 2, other);
+        if (head[3:0] == 4'd4) sector = head[13:10];
+      end
+      if (sector < 0 || lane_mark(lane, sector) < 0) begin
+        fail($sformatf("budget: no abandoned sector listed for lane %0d", lane));
+        continue;
+      end
+      if (lane_index(lane) >= lane_mark(lane, sector) + 9216)
+        fail($sformatf("budget: lane %0d finished its second sector before the failing sector ended", lane));
+    end
+    $display("RESET %0.2f us lanes 1 and 3, the second sectors are abandoned", now_us());
+    fork
+      pulse_lane_reset(1, 20.0);
+      pulse_lane_reset(3, 20.0);
+    join
+    for (int lane = 0; lane < 4; lane++) cut_lane(lane);
+  endtask
+
+  // Lane-clock sweep of the elastic buffers
+  task automatic sweep_scenario();
+    logic [31:0] water;
+    logic [31:0] flags;
+    int          lowest [4];
+    int          highest [4];
+    for (int lane = 0; lane < 4; lane++) begin
+      lowest[lane]  = 8;
+      highest[lane] = 0;
+    end
+    start_lanes(0.0);
+    fork
+      for (int offset = 0; offset < 32; offset++) begin
+        write_register(COMBINE0, {combine_value[0][31:5], 5'(offset)});
+        write_register(COMBINE1, {combine_value[1][31:5], 5'(31 - offset)});
+        wait_cycles(90);
+      end
+      for (int round = 0; round < 6; round++) begin
+        wait_cycles(560);
+        for (int lane = 0; lane < 4; lane++) begin
+          read_register(WATER0 + 12'(lane), water);
+          if (water[3:0] > water[7:4] || water[7:4] > 4'd8)
+            fail($sformatf("WATER%0d reads 0x%08h", lane, water));
+          if (int'(water[3:0]) < lowest[lane]) lowest[lane] = water[3:0];
+          if (int'(water[7:4]) > highest[lane]) highest[lane] = water[7:4];
+        end
+        read_register(STATUS, flags);
+        if (flags[5:2] != 4'd0) fail($sformatf("STATUS reads 0x%08h: elastic buffer overflow", flags));
+      end
+    join
+    if (core_cycles - release_cycle > 50000)
+      fail($sformatf("sweep took %0d core cycles, more than 50,000", core_cycles - release_cycle));
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("FILL lane %0d low %0d high %0d", lane, lowest[lane], highest[lane]);
+      if (highest[lane] == 0) fail($sformatf("no word of lane %0d reached the core", lane));
+    end
+    $display("SWEEP %0d core cycles from reset release", core_cycles - release_cycle);
+    for (int lane = 0; lane < 4; lane++) set_lane_playing(lane, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // End of run
+  // ==========================================================================
+
+  task automatic final_checks();
+    logic [31:0] flags;
+    logic [31:0] value;
+    check_register(FREE, FREE_PAGES, "every page free at the end");
+    check_register(SECTORS, decoded_count, "decoded sectors sent since the last core reset");
+    check_register(OVERRUNS, overrun_count, "overruns since the last core reset");
+    read_register(STATUS, flags);
+    if (flags[1:0] != slip_seen)
+      fail($sformatf("STATUS slip bits 0x%0h, wanted 0x%0h from the slips reported", flags[1:0], slip_seen));
+    if (test_name != "core_reset" && flags[5:2] != 4'd0)
+      fail($sformatf("STATUS reads 0x%08h: elastic buffer overflow", flags));
+    read_register(BUSY, value);
+    if (decoded_count > 0 && value == 0) fail("BUSY is 0 after decoded sectors");
+    if (figure_run) begin
+      if (figure_points < 2 || sectors_last == sectors_first)
+        fail($sformatf("sector_cycles not measured: %0d six-iteration sectors before the locator sector",
+                       figure_points));
+      else begin
+        $display("COUNTERS BUSY %0d to %0d, SECTORS %0d to %0d", busy_first, busy_last, sectors_first, sectors_last);
+        $display("FIGURE sector_cycles %0d", (busy_last - busy_first + (sectors_last - sectors_first) / 2) /
+                 (sectors_last - sectors_first));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  bit watchdog_armed = 1'b0;
+
+  initial begin
+    wait (watchdog_armed);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: time out at %0.1f us", now_us()));
+    report_missing();
+    conclude();
+  end
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  task automatic setup();
+    real longest_ns;
+    real sector_ns;
+    int  limit;
+    int  rounds;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.833;
+    folder = {"tests/cases/", test_name};
+    for (int actuator = 0; actuator < 2; actuator++)
+      for (int record = 0; record < RECORDS_MAX; record++) record_done[actuator][record] = 1'b0;
+    $display("RUN test %s core period %0.3f ns", test_name, period_ns);
+
+    // Lane clocks at 750 MHz, actuator 1 at 375 MHz in the lane reset run
+    set_lane_clock(0, 1.3333, 0.00);
+    set_lane_clock(1, 1.3333, 0.41);
+    set_lane_clock(2, test_name == "lane_reset" ? 2.6667 : 1.3333, 0.23);
+    set_lane_clock(3, test_name == "lane_reset" ? 2.6667 : 1.3333, 0.87);
+
+    case (test_name)
+      "workload_aligned", "workload_offset", "erased", "lane_reset", "core_reset", "registers", "budget",
+      "lane_sweep": ;
+      default: begin
+        fail($sformatf("unknown test '%s'", test_name));
+        conclude();
+      end
+    endcase
+
+    for (int lane = 0; lane < 4; lane++) load_lane(lane);
+    load_register_writes();
+    load_expectations(0);
+    load_expectations(1);
+    load_variable_outcomes();
+    for (int line = 0; line < write_count; line++)
+      note_configuration(register_writes[line][43:32], register_writes[line][31:0]);
+    $display("VECTORS lanes %0d %0d %0d %0d lines, %0d writes, results a0 %0d a1 %0d", lane_length(0),
+             lane_length(1), lane_length(2), lane_length(3), write_count, record_count[0], record_count[1]);
+    if (test_name != "lane_sweep" && test_name != "registers" && record_count[0] + record_count[1] == 0)
+      fail("no result to check in this run");
+
+    // Time limit from the lane streams and the longest decode the settings allow
+    longest_ns = 0.0;
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_length(lane) * lane_period(lane) > longest_ns) longest_ns = lane_length(lane) * lane_period(lane);
+    limit = decode_value[3:0] == 4'd0 ? 1 : int'(decode_value[3:0]);
+    rounds = control_value[3] ? int'(decode_value[9:8]) : 0;
+    sector_ns = (rounds + 1) * (limit * 1250 + 600) * period_ns;
+    watchdog_ns = longest_ns + 30000.0 + (record_count[0] + record_count[1]) * sector_ns;
+    if (test_name == "workload_offset") watchdog_ns = watchdog_ns + 9216 * 1.3333 / 2.0;
+    if (test_name == "lane_sweep") watchdog_ns = 40000 * period_ns;
+    watchdog_armed = 1'b1;
+    $display("WATCHDOG %0.1f us", watchdog_ns / 1000.0);
+  endtask
+
+  // Extra delay of actuator 1 so that its first mark falls half a sector
+  // after actuator 0's, whatever idle lines the files carry.
+  function automatic real offset_delay();
+    real wanted;
+    real present;
+    if (lane_mark(0, 0) < 0 || lane_mark(2, 0) < 0) return 0.0;
+    wanted  = 9216 * 1.3333 / 2.0;
+    present = (lane_mark(2, 0) - lane_mark(0, 0)) * 1.3333;
+    return present < wanted ? wanted - present : 0.0;
+  endfunction
+
+  initial begin : main
+    setup();
+    if (errors > 0) conclude();
+    power_up();
+    wait_cycles(30);
+
+    if (test_name == "registers") registers_before_traffic();
+    apply_register_writes();
+    if (test_name == "erased") ready_random = 1'b1;
+    if (test_name == "workload_aligned" || test_name == "workload_offset") figure_run = 1'b1;
+
+    if (test_name == "lane_sweep") begin
+      set_lane_clock(1, 2.6667, 0.41);
+      set_lane_clock(2, 2.0000, 0.23);
+      set_lane_clock(3, 1.7000, 0.87);
+      set_lane_sweep(0,  0.00113, 1'b1);
+      set_lane_sweep(1, -0.00131, 1'b1);
+      set_lane_sweep(2,  0.00149, 1'b1);
+      set_lane_sweep(3, -0.00167, 1'b1);
+      sweep_scenario();
+      wait_cycles(200);
+      report_missing();
+      conclude();
+    end
+
+    if (test_name == "erased") erased_weights();
+    if (test_name == "core_reset") core_reset_prepare();
+
+    // Every lane clock stops once its stream has been played
+    if (test_name != "lane_reset")
+      for (int lane = 0; lane < 4; lane++)
+        fork
+          automatic int parked = lane;
+          park_lane(parked);
+        join_none
+
+    if (test_name == "workload_offset") begin
+      $display("START actuator 1 delayed by %0.1f ns", offset_delay());
+      start_lanes(offset_delay());
+    end else begin
+      start_lanes(0.0);
+    end
+
+    case (test_name)
+      "erased":     erased_scenario();
+      "lane_reset": lane_reset_scenario();
+      "core_reset": core_reset_scenario();
+      "registers":  registers_in_traffic();
+      "budget":     budget_scenario();
+      default:      ;
+    endcase
+
+    while (!lanes_done()) @(posedge core_clk);
+    while (!all_received()) @(posedge core_clk);
+    if (test_name == "lane_reset") while (idle_resets < 2) @(posedge core_clk);
+    wait_cycles(32);
+    while (follow_busy || checked_statuses.size() != 0) @(posedge core_clk);
+
+    if (test_name == "registers") registers_after_traffic();
+    final_checks();
+    report_missing();
+    conclude();
+  end
+
+endmodule

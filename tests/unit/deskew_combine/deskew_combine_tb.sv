@@ -1,0 +1,331 @@
+// ----------------------------------------------------------------------------
+// deskew_combine_tb.sv
+// Unit testbench of the deskew and combine stage
+// ----------------------------------------------------------------------------
+
+`timescale 1ps/1ps
+
+module deskew_combine_tb;
+
+  localparam int SECTORS = 8;
+  localparam int GROUPS = 9216;
+  localparam int WORDS = 73985;
+
+  // Scenario per sector
+  localparam int LANE_RESET_SECTOR = 2;
+  localparam int SLIP_SECTOR = 3;
+  localparam int EARLY_RESET_SECTOR = 4;
+  localparam int DISABLED_SECTOR = 5;
+
+  // ==========================================================================
+  // Clock, reset and vectors
+  // ==========================================================================
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #417 clk = ~clk;
+
+  logic [24:0] reference_words [WORDS];
+  logic [24:0] second_words [WORDS];
+  logic [15:0] settings [SECTORS];
+  logic [23:0] expected [SECTORS * GROUPS];
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic        ref_word_valid = 1'b0;
+  logic [23:0] ref_word_data = '0;
+  logic        ref_word_sync = 1'b0;
+  logic        ref_lane_in_reset = 1'b0;
+  logic        sec_word_valid = 1'b0;
+  logic [23:0] sec_word_data = '0;
+  logic        sec_word_sync = 1'b0;
+  logic        sec_lane_in_reset = 1'b0;
+  logic        enable = 1'b1;
+  logic [4:0]  offset = '0;
+  logic [3:0]  weight0 = '0;
+  logic [3:0]  weight1 = '0;
+  logic [2:0]  shift = '0;
+  logic        sample_valid;
+  logic        sample_ready = 1'b0;
+  logic [23:0] sample_data;
+  logic        sample_first;
+  logic        sector_abort;
+  logic [3:0]  abort_code;
+  logic        slip;
+
+  deskew_combine dut (
+    .clk               (clk),
+    .rst               (rst),
+    .ref_word_valid    (ref_word_valid),
+    .ref_word_data     (ref_word_data),
+    .ref_word_sync     (ref_word_sync),
+    .ref_lane_in_reset (ref_lane_in_reset),
+    .sec_word_valid    (sec_word_valid),
+    .sec_word_data     (sec_word_data),
+    .sec_word_sync     (sec_word_sync),
+    .sec_lane_in_reset (sec_lane_in_reset),
+    .enable            (enable),
+    .offset            (offset),
+    .weight0           (weight0),
+    .weight1           (weight1),
+    .shift             (shift),
+    .sample_valid      (sample_valid),
+    .sample_ready      (sample_ready),
+    .sample_data       (sample_data),
+    .sample_first      (sample_first),
+    .sector_abort      (sector_abort),
+    .abort_code        (abort_code),
+    .slip              (slip)
+  );
+
+  // ==========================================================================
+  // Lanes: the same mean word rate (0.625 per core cycle) with bounded jitter.
+  // Words of a lane in reset or inside a drop are lost, not delayed.
+  // ==========================================================================
+
+  int   ref_index = 0;
+  int   sec_index = 0;
+  int   ref_credit = 0;
+  int   sec_credit = -8;
+  int   ref_hold = 0;
+  int   sec_hold = 0;
+  int   sec_drop = 0;
+  logic directed = 1'b0;
+
+  always @(posedge clk) begin
+    ref_credit = ref_credit + 5;
+    if (!directed) begin
+      ref_word_valid <= 1'b0;
+    end
+    if (!directed && ref_credit >= 8 && ref_index < WORDS && ($urandom_range(0, 9) < 7 || ref_credit >= 16)) begin
+      ref_credit = ref_credit - 8;
+      if (ref_hold == 0) begin
+        ref_word_valid <= 1'b1;
+        ref_word_data  <= reference_words[ref_index][23:0];
+        ref_word_sync  <= reference_words[ref_index][24];
+      end
+      ref_index++;
+    end
+    if (ref_hold > 0) begin
+      ref_hold--;
+    end
+  end
+
+  always @(posedge clk) begin
+    sec_credit = sec_credit + 5;
+    if (!directed) begin
+      sec_word_valid <= 1'b0;
+    end
+    if (!directed && sec_credit >= 8 && sec_index < WORDS && ($urandom_range(0, 9) < 7 || sec_credit >= 16)) begin
+      sec_credit = sec_credit - 8;
+      if (sec_hold == 0 && sec_drop == 0) begin
+        sec_word_valid <= 1'b1;
+        sec_word_data  <= second_words[sec_index][23:0];
+        sec_word_sync  <= second_words[sec_index][24];
+      end
+      if (sec_drop > 0) begin
+        sec_drop--;
+      end
+      sec_index++;
+    end
+    if (sec_hold > 0) begin
+      sec_hold--;
+    end
+  end
+
+  always @(posedge clk) begin
+    ref_lane_in_reset <= ref_hold > 0;
+    sec_lane_in_reset <= sec_hold > 0;
+  end
+
+  // Detector side: ready 80% of the cycles
+  always @(posedge clk) begin
+    sample_ready <= $urandom_range(0, 9) < 8;
+  end
+
+  // ==========================================================================
+  // Checker
+  // ==========================================================================
+
+  int   errors = 0;
+  int   sector = 0;
+  int   group = 0;
+  int   groups_total = 0;
+  int   aborts = 0;
+  int   slips = 0;
+  logic expect_abort = 1'b0;
+  logic [3:0] expect_code = '0;
+  logic early_reset_armed = 1'b0;
+
+  task automatic next_sector();
+    sector++;
+    group = 0;
+    expect_abort = 1'b0;
+    if (sector < SECTORS) begin
+      {shift, weight1, weight0, offset} = settings[sector][15:0];
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst && ($isunknown(sample_valid) || $isunknown(sector_abort) || $isunknown(slip))) begin
+      $error("unknown control output");
+      errors++;
+    end
+    if (!rst && sample_valid && sample_ready) begin
+      if (sector >= SECTORS) begin
+        $error("group after the last sector");
+        errors++;
+      end else if (sample_first !== (group == 0)) begin
+        $error("sector %0d group %0d: first flag %0b", sector, group, sample_first);
+        errors++;
+      end else if (sector == EARLY_RESET_SECTOR) begin
+        if (sample_data !== 24'd0) begin
+          $error("substitute first group carries data");
+          errors++;
+        end
+        group++;
+      end else if (sample_data !== expected[sector * GROUPS + group]) begin
+        $error("sector %0d group %0d: %06x, expected %06x", sector, group, sample_data,
+               expected[sector * GROUPS + group]);
+        errors++;
+        group++;
+      end else begin
+        group++;
+      end
+      groups_total++;
+      if (group == GROUPS) begin
+        if (expect_abort) begin
+          $error("sector %0d ended without its abort", sector);
+          errors++;
+        end
+        next_sector();
+      end
+    end
+
+    if (!rst && slip) begin
+      slips++;
+      if (sector != SLIP_SECTOR && !directed) begin
+        $error("slip in sector %0d", sector);
+        errors++;
+      end
+    end
+
+    if (!rst && sector_abort) begin
+      aborts++;
+      if (!expect_abort || abort_code != expect_code) begin
+        $error("sector %0d: unexpected abort, code %0d", sector, abort_code);
+        errors++;
+      end
+      next_sector();
+    end
+
+  end
+
+  // Disturbances, placed by the accepted group count
+  always @(posedge clk) begin
+    if (sector == LANE_RESET_SECTOR && group == 3000 && !expect_abort) begin
+      expect_abort = 1'b1;
+      expect_code = 4'd4;
+      ref_hold = 100;
+    end
+    if (sector == SLIP_SECTOR && group == 5000 && !expect_abort) begin
+      expect_abort = 1'b1;
+      expect_code = 4'd5;
+      sec_drop = 24;
+    end
+    if (sector == EARLY_RESET_SECTOR && !expect_abort) begin
+      early_reset_armed = 1'b1;
+    end
+    if (early_reset_armed && dut.paired && !dut.started) begin
+      early_reset_armed = 1'b0;
+      expect_abort = 1'b1;
+      expect_code = 4'd4;
+      sec_hold = 30;
+    end
+  end
+
+  // The disabled sector: enable is low while its marks pass
+  int disabled_mark = -1;
+
+  always @(posedge clk) begin
+    if (sector == DISABLED_SECTOR && disabled_mark < 0) begin
+      enable = 1'b0;
+      for (int i = ref_index; i < WORDS; i++) begin
+        if (reference_words[i][24]) begin
+          disabled_mark = i;
+          break;
+        end
+      end
+      next_sector();
+    end
+    if (disabled_mark >= 0 && ref_index > disabled_mark + 20 && sec_index > disabled_mark + 20) begin
+      enable = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    string folder;
+    if (!$value$plusargs("vectors=%s", folder)) begin
+      folder = ".";
+    end
+    $readmemh({folder, "/reference.hex"}, reference_words);
+    $readmemh({folder, "/second.hex"}, second_words);
+    $readmemh({folder, "/settings.hex"}, settings);
+    $readmemh({folder, "/expect.hex"}, expected);
+    {shift, weight1, weight0, offset} = settings[0][15:0];
+    repeat (5) @(posedge clk);
+    rst = 1'b0;
+    wait (sector == SECTORS || ref_index == WORDS);
+    repeat (200) @(posedge clk);
+    if (sector != SECTORS) begin
+      $error("stopped in sector %0d at group %0d", sector, group);
+      errors++;
+    end
+
+    // Waiting to pair: 64 samples from the mark are held, the 65th slips
+    directed = 1'b1;
+    repeat (4) @(posedge clk);
+    for (int i = 0; i < 17; i++) begin
+      ref_word_valid <= 1'b1;
+      ref_word_sync  <= i == 0;
+      @(posedge clk);
+      ref_word_valid <= 1'b0;
+      ref_word_sync  <= 1'b0;
+      repeat (2) @(posedge clk);
+      if (i == 15 && slips != 1) begin
+        $error("slip with 64 samples held");
+        errors++;
+      end
+    end
+    repeat (4) @(posedge clk);
+    if (slips != 2) begin
+      $error("no slip with 68 samples held");
+      errors++;
+    end
+    slips = slips - 1;
+    if (aborts != 3 || slips != 1) begin
+      $error("%0d aborts and %0d slips, expected 3 and 1", aborts, slips);
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("DESKEW_COMBINE PASS: %0d groups, %0d aborts, %0d slips", groups_total, aborts, slips);
+    end else begin
+      $display("DESKEW_COMBINE FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #(500000000);
+    $display("DESKEW_COMBINE FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
