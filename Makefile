@@ -1,0 +1,185 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Synthesis, layout and checks of pasilla_ldpc
+# ----------------------------------------------------------------------------
+
+include flow/settings.mk
+include tools/tools.mk
+
+BUILD        ?= build/flow
+RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
+FLOW_HOME    ?= /opt/orfs/flow
+SIGNOFF_DIR  ?= /opt/signoff
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+
+SYNTH_DIR     = $(BUILD)/synth
+NETLIST       = $(SYNTH_DIR)/$(DESIGN_NAME).v
+RESULTS       = $(BUILD)/results/asap7/$(DESIGN_NAME)/base
+SUMS          = $(BUILD)/sums
+OUTLINE       = $(BUILD)/outline.mk
+PLACED_DEF    = $(BUILD)/$(DESIGN_NAME).placed.def
+PICTURE       = $(BUILD)/$(DESIGN_NAME).placed.png
+
+SETTING_NAMES := $(shell sed -n 's/^\([A-Z_0-9]*\) *=.*/\1/p' flow/settings.mk)
+
+CONSTRAINTS   = flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/ports.sdc
+FLOW_SETTINGS = flow/config.mk flow/settings.mk tools/tools.mk
+
+.PHONY: synth place early picture check-floorplan test-check-floorplan versions FORCE
+.DEFAULT_GOAL := place
+
+# ----------------------------------------------------------------------------
+# Content sums
+# ----------------------------------------------------------------------------
+
+# A stage depends on the sum of its inputs' content and of the design
+# settings, which is rewritten only when one of them changes. A stage thus
+# reruns on a real change and never on a newer date alone.
+define refresh_sum
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1 > $@.$$$$.new; \
+	echo '$(foreach name,RTL_FILES $(SETTING_NAMES),$(name)=$($(name)))' >> $@.$$$$.new; \
+	cmp -s $@.$$$$.new $@ || mv $@.$$$$.new $@; \
+	rm -f $@.$$$$.new
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(SUMS)/synth.sum: $(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) $(FLOW_SETTINGS) FORCE
+	$(refresh_sum)
+
+$(NETLIST): $(SUMS)/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	DESIGN_NAME=$(DESIGN_NAME) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYNTH_DIR) \
+	THREADS=$(THREADS) ASAP7_USE_VT='$(CELL_VT)' MACRO_NAMES='$(MACRO_NAMES)' \
+	DONT_USE_CELLS='$(CELL_DONT_USE)' RTL_FILES='$(RTL_FILES)' \
+	SYNTH_SDC=flow/constraints/func.sdc SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/units.txt
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
+	OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	DIE_AREA="$$(sed -n 's/^DIE_AREA *= *//p' $(OUTLINE))" \
+	CORE_AREA="$$(sed -n 's/^CORE_AREA *= *//p' $(OUTLINE))"
+
+LAYOUT_RUN = $(LAYOUT_EXE) -no_init -no_splash -threads $(THREADS) -exit
+
+place: $(PLACED_DEF) $(BUILD)/reports/place.txt
+
+$(SUMS)/1_synth.sum: $(NETLIST) $(CONSTRAINTS) $(FLOW_SETTINGS) FORCE
+	$(refresh_sum)
+
+$(RESULTS)/1_synth.odb: $(SUMS)/1_synth.sum
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	echo "source $(abspath flow/constraints/func.sdc)" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(SUMS)/outline.sum: $(NETLIST) flow/scripts/outline.tcl $(FLOW_SETTINGS) FORCE
+	$(refresh_sum)
+
+$(OUTLINE): $(SUMS)/outline.sum
+	PLATFORM_DIR=$(PLATFORM_DIR) CELL_VT='$(CELL_VT)' MACRO_NAMES='$(MACRO_NAMES)' \
+	NETLIST=$(NETLIST) DESIGN_NAME=$(DESIGN_NAME) OUTLINE_FILE=$@ \
+	CORE_UTILIZATION_PCT=$(CORE_UTILIZATION_PCT) CORE_MARGIN_UM=$(CORE_MARGIN_UM) \
+	CORE_WIDTH_RATIO=$(CORE_WIDTH_RATIO) CORE_HEIGHT_RATIO=$(CORE_HEIGHT_RATIO) \
+	$(LAYOUT_RUN) flow/scripts/outline.tcl > $(BUILD)/outline.log 2>&1 || { tail -20 $(BUILD)/outline.log; exit 1; }
+	@grep -A5 "^cell area" $(BUILD)/outline.log
+
+# Each layout stage: its sum, its inputs beside the previous database, and
+# the flow's step that makes it.
+define layout_stage
+$(SUMS)/$(1).sum: $(RESULTS)/$(2).odb $(3) $(FLOW_SETTINGS) FORCE
+	$$(refresh_sum)
+
+$(RESULTS)/$(1).odb: $(SUMS)/$(1).sum
+	$$(ORFS) do-$(1) $(4)
+endef
+
+FLOORPLAN_SCRIPTS = $(OUTLINE) flow/scripts/floorplan_pre.tcl flow/scripts/pins.tcl flow/scripts/floorplan_post.tcl \
+	flow/scripts/reserve_tracks.tcl flow/scripts/scan_swap.tcl
+
+$(eval $(call layout_stage,2_1_floorplan,1_synth,$(FLOORPLAN_SCRIPTS)))
+$(eval $(call layout_stage,2_2_floorplan_macro,2_1_floorplan,flow/scripts/macro_place.tcl))
+$(eval $(call layout_stage,2_3_floorplan_tapcell,2_2_floorplan_macro,flow/scripts/tapcell.tcl))
+$(eval $(call layout_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/scripts/pdn.tcl,do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call layout_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn))
+$(eval $(call layout_stage,3_2_place_iop,3_1_place_gp_skip_io))
+$(eval $(call layout_stage,3_3_place_gp,3_2_place_iop,flow/scripts/scan_stitch.tcl flow/scripts/scan_domains.tcl))
+$(eval $(call layout_stage,3_4_place_resized,3_3_place_gp))
+$(eval $(call layout_stage,3_5_place_dp,3_4_place_resized,,do-3_place do-3_place.sdc))
+
+# The layout database is passed on as DEF, which every tool reads.
+$(PLACED_DEF): $(RESULTS)/3_5_place_dp.odb
+	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$@ $(LAYOUT_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/write_def.log 2>&1
+
+$(BUILD)/reports/place.txt: $(RESULTS)/3_5_place_dp.odb flow/scripts/report_place.tcl
+	@mkdir -p $(@D)
+	PLACE_REPORT=$(abspath $@) $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) \
+	  RUN_LOG_NAME_STEM=3_report > /dev/null
+	@sed -n '1,12p' $@
+
+# ----------------------------------------------------------------------------
+# Checks and pictures
+# ----------------------------------------------------------------------------
+
+early: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+picture: $(PICTURE)
+
+$(PICTURE): $(PLACED_DEF) flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) CELL_VT='$(CELL_VT)' MACRO_NAMES='$(MACRO_NAMES)' \
+	DEF_FILE=$(abspath $(PLACED_DEF)) PICTURE=$(abspath $@) $(VIEW_EXE) -no_init -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/picture.log 2>&1
+	@echo $@
+
+CHECK_RUN = PLATFORM_DIR=$(PLATFORM_DIR) CELL_VT='$(CELL_VT)' MACRO_NAMES='$(MACRO_NAMES)' \
+	FRONT_END_END_UM=$(FRONT_END_END_UM) LLR_STORE_END_UM=$(LLR_STORE_END_UM) \
+	MACRO_ROW_HALO_X_UM=$(MACRO_ROW_HALO_X_UM) MACRO_ROW_HALO_Y_UM=$(MACRO_ROW_HALO_Y_UM) ROW_MIN_WIDTH_UM=$(ROW_MIN_WIDTH_UM) \
+	RESERVED_LAYER=$(RESERVED_LAYER) RESERVED_FIRST_UM=$(RESERVED_FIRST_UM) RESERVED_PITCH_UM=$(RESERVED_PITCH_UM) \
+	CORE_UTILIZATION_PCT=$(CORE_UTILIZATION_PCT) \
+	$(VIEW_EXE) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl
+
+check-floorplan: $(PLACED_DEF)
+	DEF_FILE=$(PLACED_DEF) OUTLINE_FILE=$(OUTLINE) FLOW_CONFIG=flow/config.mk $(CHECK_RUN)
+
+# The bad floorplan must fail the check, on the faults that it was made with.
+test-check-floorplan:
+	@mkdir -p $(BUILD)/tests
+	! DEF_FILE=tests/cases/floorplan_bad.def OUTLINE_FILE=tests/cases/floorplan_bad.outline \
+	  FLOW_CONFIG=tests/cases/floorplan_bad.config $(CHECK_RUN) > $(BUILD)/tests/floorplan_bad.log 2>&1
+	@cat $(BUILD)/tests/floorplan_bad.log | grep -E "^(PASS|FAIL)"
+	grep -q "^FAIL orientation" $(BUILD)/tests/floorplan_bad.log
+	grep -q "^FAIL pin-sides" $(BUILD)/tests/floorplan_bad.log
+	grep -q "^FAIL reserved-tracks" $(BUILD)/tests/floorplan_bad.log
+	grep -q "^FAIL scan-chains" $(BUILD)/tests/floorplan_bad.log
+	@echo "the bad floorplan fails as it should"
+
+versions:
+	$(TOOL_VERSIONS)
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Equivalence and continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: equiv ci
+
+equiv: $(NETLIST)
+	CELL_VT='$(CELL_VT)' MACRO_NAMES='$(MACRO_NAMES)' THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(EQUIV_RUN) $(NETLIST) $(SYNTH_DIR)/stages $(BUILD)/equiv
+
+ci:
+	scripts/ci.sh

@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# config.mk
+# OpenROAD flow settings of pasilla_ldpc by stage
+# ----------------------------------------------------------------------------
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(FLOW_DIR)/settings.mk
+
+export PLATFORM        = asap7
+export DESIGN_NAME
+export DESIGN_NICKNAME = $(DESIGN_NAME)
+export ASAP7_USE_VT    = $(CELL_VT)
+export NUM_CORES       = $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Netlist and constraints
+# ----------------------------------------------------------------------------
+
+export SDC_FILE        = $(FLOW_DIR)/constraints/func.sdc
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Setup is judged at the slow corner and hold at both.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# DIE_AREA and CORE_AREA come from the measured cell area (outline.tcl).
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/scripts/floorplan_pre.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/scripts/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/floorplan_post.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
+
+export FLOW_SCRIPTS        = $(FLOW_DIR)/scripts
+export FRONT_END_END_UM
+export LLR_STORE_END_UM
+export MACRO_ROW_HALO_X_UM
+export MACRO_ROW_HALO_Y_UM
+export MACRO_GRID_HALO_UM
+export ROW_MIN_WIDTH_UM
+export RESERVED_LAYER
+export RESERVED_FIRST_UM
+export RESERVED_PITCH_UM
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Scan chains are stitched by location once the cells have a place.
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+export SKIP_REPORT_METRICS = 1

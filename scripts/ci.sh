@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh
+# Continuous integration steps of pasilla_ldpc
+# ----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+listed=0
+failures=()
+
+# One step: a name and a command. Its log goes to build/ci/NAME.log.
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - start)) s)"
+    elif grep -q "^$name[[:space:]]" signoff/pending 2>/dev/null; then
+        listed=$((listed + 1))
+        echo "OPEN  $name  ($((SECONDS - start)) s), listed in signoff/pending"
+        tail -5 "$logs/$name.log" | sed 's/^/      /'
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  ($((SECONDS - start)) s)"
+        tail -25 "$logs/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# Required commands
+step tools bash -c 'for tool in signoff verilator yosys openroad python3; do command -v $tool > /dev/null || { echo "missing $tool"; exit 1; }; done; make -s versions'
+
+# Function: lock, design, testbench and mutants
+step signoff-function signoff run signoff/pasilla_ldpc.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# Model and unit tests
+step model python3 -m pytest -q -p no:cacheprovider model
+for unit in tests/unit/*/run.sh; do
+    name=unit-$(basename "$(dirname "$unit")")
+    step "$name" env BUILD_DIR="build/ci/$name" bash "$unit"
+done
+
+# Flow at full size, as far as it goes
+step synth make synth
+step place make place
+step early make early
+step floorplan-check make check-floorplan
+step floorplan-check-fails make test-check-floorplan
+step equivalence env EQUIV_WALL_S=1500 make equiv
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$listed open and listed in signoff/pending"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
