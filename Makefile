@@ -118,15 +118,31 @@ $(eval $(call layout_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn))
 $(eval $(call layout_stage,3_2_place_iop,3_1_place_gp_skip_io))
 $(eval $(call layout_stage,3_3_place_gp,3_2_place_iop,flow/scripts/scan_stitch.tcl flow/scripts/scan_domains.tcl))
 $(eval $(call layout_stage,3_4_place_resized,3_3_place_gp))
-$(eval $(call layout_stage,3_5_place_dp,3_4_place_resized,,do-3_place do-3_place.sdc))
+$(eval $(call layout_stage,3_5_place_dp,3_4_place_resized,,do-3_place.sdc))
+
+# Setup repair on the legal placement, which then stands as 3_place.odb for
+# the later stages.
+$(SUMS)/3_6_place_repair_timing.sum: $(RESULTS)/3_5_place_dp.odb $(FLOW_SETTINGS) FORCE
+	$(refresh_sum)
+
+$(RESULTS)/3_6_place_repair_timing.odb: $(SUMS)/3_6_place_repair_timing.sum
+	$(ORFS) do-3_6_place_repair_timing
+	cp $@ $(RESULTS)/3_place.odb
 
 # The layout database is passed on as DEF, which every tool reads.
-$(PLACED_DEF): $(RESULTS)/3_5_place_dp.odb
+$(PLACED_DEF): $(RESULTS)/3_6_place_repair_timing.odb
 	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$@ $(LAYOUT_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/write_def.log 2>&1
 
-$(BUILD)/reports/place.txt: $(RESULTS)/3_5_place_dp.odb flow/scripts/report_place.tcl
+# Slack before and after the repair
+$(BUILD)/reports/place_dp.txt: $(RESULTS)/3_5_place_dp.odb flow/scripts/report_place.tcl
 	@mkdir -p $(@D)
-	PLACE_REPORT=$(abspath $@) $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) \
+	PLACE_ODB=3_5_place_dp.odb PLACE_REPORT=$(abspath $@) $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) \
+	  RUN_LOG_NAME_STEM=3_report_dp > /dev/null
+	@sed -n '1,12p' $@
+
+$(BUILD)/reports/place.txt: $(RESULTS)/3_6_place_repair_timing.odb $(BUILD)/reports/place_dp.txt flow/scripts/report_place.tcl
+	@mkdir -p $(@D)
+	PLACE_ODB=3_place.odb PLACE_REPORT=$(abspath $@) $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) \
 	  RUN_LOG_NAME_STEM=3_report > /dev/null
 	@sed -n '1,12p' $@
 

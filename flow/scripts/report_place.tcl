@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design $::env(PLACE_ODB) 3_place.sdc
 estimate_parasitics -placement
 
 set report $::env(PLACE_REPORT)
