@@ -44,6 +44,11 @@ module bm_output #(
   localparam int INDEX = $clog2(DEPTH);
   localparam int COUNT = $clog2(DEPTH + 1);
 
+  // The output data path is split into groups, each with its own copies of
+  // the select registers, to keep the fan-out of each select low.
+  localparam int GROUPS     = 4;
+  localparam int GROUP_BITS = 128 / GROUPS;
+
   // --------------------------------------------------------------------------
   // Transfer selection
   // --------------------------------------------------------------------------
@@ -91,11 +96,19 @@ module bm_output #(
   logic [7:0]       request_word;
   logic [COUNT-1:0] reserved;
   logic             request_free;
+  logic             request_open;
   logic             request_next;
   logic             pop;
+  logic [COUNT-1:0] reserved_kept;
+  logic [COUNT-1:0] reserved_popped;
 
   assign request_free = !out_read_valid || out_read_ready;
-  assign request_next = active && decoded && (request_word != WORDS) && (reserved != COUNT'(DEPTH) || pop);
+  assign request_open = active && decoded && (request_word != WORDS);
+  assign request_next = request_open && (reserved != COUNT'(DEPTH) || pop);
+
+  // Both counts are formed ahead of pop, which arrives last and only selects.
+  assign reserved_kept   = reserved + COUNT'(request_free && request_open && reserved != COUNT'(DEPTH));
+  assign reserved_popped = reserved + COUNT'(request_free && request_open) - COUNT'(1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -105,7 +118,7 @@ module bm_output #(
       if (request_free) begin
         out_read_valid <= request_next;
       end
-      reserved <= reserved + COUNT'(request_free && request_next) - COUNT'(pop);
+      reserved <= pop ? reserved_popped : reserved_kept;
     end
   end
 
@@ -127,7 +140,6 @@ module bm_output #(
 
   logic [DEPTH-1:0][255:0] buffer;
   logic [INDEX-1:0]        write_index;
-  logic [INDEX-1:0]        read_index;
   logic [COUNT-1:0]        held;
 
   always_ff @(posedge clk) begin
@@ -139,14 +151,10 @@ module bm_output #(
   always_ff @(posedge clk) begin
     if (rst) begin
       write_index <= '0;
-      read_index  <= '0;
       held        <= '0;
     end else begin
       if (out_data_valid) begin
         write_index <= (write_index == INDEX'(DEPTH - 1)) ? '0 : write_index + INDEX'(1);
-      end
-      if (pop) begin
-        read_index <= (read_index == INDEX'(DEPTH - 1)) ? '0 : read_index + INDEX'(1);
       end
       held <= held + COUNT'(out_data_valid) - COUNT'(pop);
     end
@@ -167,7 +175,6 @@ module bm_output #(
   logic         load_status;
   logic         load_data;
   logic         last_beat;
-  logic [255:0] head_word;
   logic         beat_valid;
   logic [127:0] beat_data;
   logic [15:0]  beat_status;
@@ -179,27 +186,78 @@ module bm_output #(
   logic         last_decoded;
   logic         output_free;
 
+  // Data ready registers
+  //
+  // data_ready is active && decoded && held != 0, formed a cycle ahead from
+  // the next state of the three, so that load_data and pop are one gate
+  // from the registers. group_ready and skid_select hold a copy of
+  // data_ready and of skid_valid for each data group.
+  logic              data_ready;
+  logic [GROUPS-1:0] group_ready;
+  logic [GROUPS-1:0] skid_select;
+  logic              held_left;
+  logic              ready_next;
+
   assign space       = !skid_valid;
   assign load_reset  = space && reset_pending;
   assign load_status = space && active && !decoded;
-  assign load_data   = space && active && decoded && (held != '0);
+  assign load_data   = space && data_ready;
   assign last_beat   = (beat == LAST_BEAT);
   assign pop         = load_data && beat[0];
-  assign head_word   = buffer[read_index];
   assign beat_valid  = load_reset || load_status || load_data;
 
+  assign held_left  = (held + COUNT'(out_data_valid) - COUNT'(pop)) != '0;
+  assign ready_next = (take_result || (active && decoded && !(load_data && last_beat))) && held_left;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_ready  <= 1'b0;
+      group_ready <= '0;
+    end else begin
+      data_ready  <= ready_next;
+      group_ready <= {GROUPS{ready_next}};
+    end
+  end
+
+  logic [GROUPS-1:0][2*DEPTH-1:0] head_half;
+  logic [127:0]                   head_data;
+
+  // Head half select
+  //
+  // The read side keeps a one-hot position over the halves of the entries,
+  // bit 2i for bits 127:0 of entry i and bit 2i+1 for bits 255:128. Every
+  // data beat moves it on by one, and a transfer always ends on an even beat.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (rst) begin
+        head_half[g] <= (2*DEPTH)'(1);
+      end else if (group_ready[g] && !skid_select[g]) begin
+        head_half[g] <= {head_half[g][2*DEPTH-2:0], head_half[g][2*DEPTH-1]};
+      end
+    end
+  end
+
   always_comb begin
-    beat_data         = '0;
+    head_data = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        head_data[g*GROUP_BITS +: GROUP_BITS] = head_data[g*GROUP_BITS +: GROUP_BITS]
+          | ({GROUP_BITS{head_half[g][2*i]}} & buffer[i][g*GROUP_BITS +: GROUP_BITS])
+          | ({GROUP_BITS{head_half[g][2*i+1]}} & buffer[i][128 + g*GROUP_BITS +: GROUP_BITS]);
+      end
+      beat_data[g*GROUP_BITS +: GROUP_BITS] = group_ready[g] ? head_data[g*GROUP_BITS +: GROUP_BITS] : '0;
+    end
+  end
+
+  // Beat data and status are only taken while the skid register is empty,
+  // so they leave space out of their selects.
+  always_comb begin
     beat_status       = 16'd0;
-    beat_last_decoded = 1'b0;
-    if (load_reset) begin
+    beat_last_decoded = load_data && last_beat;
+    if (reset_pending) begin
       beat_status = RESET_BEAT;
-    end else if (load_status) begin
+    end else if ((active && !decoded) || (data_ready && last_beat)) begin
       beat_status = {1'b1, transfer_status};
-    end else if (load_data) begin
-      beat_data         = beat[0] ? head_word[255:128] : head_word[127:0];
-      beat_status       = last_beat ? {1'b1, transfer_status} : 16'd0;
-      beat_last_decoded = last_beat;
     end
   end
 
@@ -220,14 +278,13 @@ module bm_output #(
     end
   end
 
+  // A request that is taken always has its ready high, and an abort that is
+  // taken never has result_ready high, so result_ready picks the source and
+  // the late valid inputs reach only the enables.
   always_ff @(posedge clk) begin
-    if (take_result) begin
-      decoded         <= 1'b1;
-      transfer_status <= result_status[14:0];
-    end
-    if (take_abort) begin
-      decoded         <= 1'b0;
-      transfer_status <= abort_status[14:0];
+    if (take_result || take_abort) begin
+      decoded         <= result_ready;
+      transfer_status <= result_ready ? result_status[14:0] : abort_status[14:0];
     end
     if (take_result) begin
       beat <= 9'd0;
@@ -267,20 +324,39 @@ module bm_output #(
     if (rst) begin
       bm_valid     <= 1'b0;
       skid_valid   <= 1'b0;
+      skid_select  <= '0;
       last_decoded <= 1'b0;
     end else if (output_free) begin
       bm_valid     <= skid_valid || beat_valid;
       skid_valid   <= 1'b0;
+      skid_select  <= '0;
       last_decoded <= skid_valid ? skid_last_decoded : beat_last_decoded;
     end else if (beat_valid) begin
-      skid_valid <= 1'b1;
+      skid_valid  <= 1'b1;
+      skid_select <= '1;
+    end
+  end
+
+  // The output registers hold the complement, so that the ports take the
+  // flop outputs straight with no inverter in front of the pins.
+  logic [127:0] output_data;
+  logic [127:0] bm_data_n;
+  logic [15:0]  bm_status_n;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      output_data[g*GROUP_BITS +: GROUP_BITS] = skid_select[g] ? skid_data[g*GROUP_BITS +: GROUP_BITS]
+                                                               : beat_data[g*GROUP_BITS +: GROUP_BITS];
     end
   end
 
   always_ff @(posedge output_clock) begin
-    bm_data   <= skid_valid ? skid_data : beat_data;
-    bm_status <= skid_valid ? skid_status : beat_status;
+    bm_data_n   <= ~output_data;
+    bm_status_n <= ~(skid_valid ? skid_status : beat_status);
   end
+
+  assign bm_data   = ~bm_data_n;
+  assign bm_status = ~bm_status_n;
 
   always_ff @(posedge skid_clock) begin
     skid_data         <= beat_data;
@@ -323,5 +399,11 @@ module bm_output #(
 
   a_abort_marker : assert property (@(posedge clk) disable iff (rst)
     !take_abort || !abort_status[15]);
+
+  a_data_ready : assert property (@(posedge clk) disable iff (rst)
+    data_ready == (active && decoded && (held != '0)) && group_ready == {GROUPS{data_ready}});
+
+  a_skid_select : assert property (@(posedge clk) disable iff (rst)
+    skid_select == {GROUPS{skid_valid}});
 
 endmodule

@@ -80,6 +80,8 @@ module defect_locator_window (
   logic [BATCH+1:0][11:0] pair;
   logic [BATCH-1:0][12:0] quad;
   logic [7:0]             quad_batch;
+  logic                   quad_live;
+  logic                   quad_last;
   logic                   quad_valid;
 
   always_comb begin
@@ -94,6 +96,8 @@ module defect_locator_window (
         quad[i] <= 13'(pair[i]) + 13'(pair[i + 2]);
       end
       quad_batch <= batch;
+      quad_live  <= (batch != NO_BATCH);
+      quad_last  <= (batch == LAST_BATCH);
     end
   end
 
@@ -110,37 +114,29 @@ module defect_locator_window (
   // --------------------------------------------------------------------------
 
   // Windows of the last batch that start beyond group 2300 would reach past
-  // the sector, so they never mark.
+  // the sector, so they never mark. The threshold results are registered
+  // and the marks formed after the register, where history holds the last
+  // three results of the batch before. A batch NO_BATCH gives no results,
+  // which clears the history.
 
-  logic [BATCH-1:0]   low;
-  logic [2:0]         history;
-  logic [BATCH+2:0]   recent;
-  logic [BATCH-1:0]   marks;
-
-  always_comb begin
-    for (int i = 0; i < BATCH; i++) begin
-      low[i] = (quad_batch != NO_BATCH)
-            && !(quad_batch == LAST_BATCH && i > 8)
-            && (quad[i] < threshold);
-    end
-  end
-
-  assign recent = {low, history};
-
-  always_comb begin
-    for (int i = 0; i < BATCH; i++) begin
-      marks[i] = |recent[i +: 4];
-    end
-  end
-
+  logic [BATCH-1:0] low;
+  logic [BATCH-1:0] low_stored;
+  logic [2:0]       history;
+  logic [BATCH+2:0] recent;
   logic [BATCH-1:0] half_marks;
   logic [7:0]       half_batch;
   logic             half_valid;
 
+  always_comb begin
+    for (int i = 0; i < BATCH; i++) begin
+      low[i] = quad_live && !(quad_last && i > 8) && (quad[i] < threshold);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (quad_valid) begin
-      history    <= low[BATCH-1:BATCH-3];
-      half_marks <= marks;
+      low_stored <= low;
+      history    <= low_stored[BATCH-1:BATCH-3];
       half_batch <= quad_batch;
     end
   end
@@ -149,7 +145,15 @@ module defect_locator_window (
     if (rst) begin
       half_valid <= 1'b0;
     end else begin
-      half_valid <= quad_valid && (quad_batch != NO_BATCH);
+      half_valid <= quad_valid && quad_live;
+    end
+  end
+
+  assign recent = {low_stored, history};
+
+  always_comb begin
+    for (int i = 0; i < BATCH; i++) begin
+      half_marks[i] = |recent[i +: 4];
     end
   end
 

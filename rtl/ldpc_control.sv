@@ -63,7 +63,7 @@ module ldpc_control (
   input  logic       read_fail_any,
   input  logic       write_fail_any,
 
-  output logic [3:0]  q_phase,
+  output logic [11:0][3:0] q_phase,
 
   // check banks
   output logic [1:0]  check_enable,
@@ -625,10 +625,13 @@ module ldpc_control (
     check_read_bank    <= load_pending_bank;
   end
 
-  // edge of the Q stage within its group of four
+  // Edge of the Q stage within its group of four. Each group of eight CNUs
+  // has its own copy, since one register could not drive all 96 in time.
   always_ff @(posedge clk) begin
-    for (int member = 0; member < 4; member++) begin
-      q_phase[member] <= row_edge_stage[9][1:0] == 2'(member);
+    for (int copy = 0; copy < 12; copy++) begin
+      for (int member = 0; member < 4; member++) begin
+        q_phase[copy][member] <= row_edge_stage[9][1:0] == 2'(member);
+      end
     end
   end
 

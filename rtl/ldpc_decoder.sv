@@ -76,7 +76,7 @@ module ldpc_decoder (
   logic [10:0] inverse_select;
   logic        read_fail_any;
   logic        write_fail_any;
-  logic [3:0]  q_phase;
+  logic [11:0][3:0] q_phase;
   logic [1:0]  check_enable;
   logic [1:0]  check_write;
   logic [7:0]  check_address0;
@@ -246,7 +246,7 @@ module ldpc_decoder (
       .q_valid         (q_valid),
       .q_first         (q_first),
       .q_last          (q_last),
-      .q_phase         (q_phase),
+      .q_phase         (q_phase[unit/8]),
       .m_first         (m_first),
       .m_edge          (m_edge),
       .r_wide          (r_wide),

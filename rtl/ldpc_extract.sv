@@ -105,13 +105,13 @@ module ldpc_extract (
   // Group sums
   // --------------------------------------------------------------------------
 
-  // |P| is (P xor s) + s on the low seven bits, s the sign, and the four s
-  // of a group enter the sum as carries. The kit's full adder gives its sum
-  // and carry inverted, so a ripple adder alternates polarity from bit to
-  // bit. The partial sums and the group sums are therefore held with their
-  // even bits inverted, which the adders give and take straight.
-  localparam logic [8:0]  PARTIAL_EVEN = 9'b101010101;
-  localparam logic [10:0] GROUP_EVEN   = 11'b10101010101;
+  // |P| is (P xor s) + s on the low seven bits, s the sign. The partial sum
+  // of a group is held in carry-save form, as a sum word, a carry word and
+  // two signs, so that the carry chain is left to the accumulation in the
+  // next cycle, away from the long wires of the read words. The decoder
+  // caps every posterior at 127, so the partial sum stays below 512. The
+  // group sums are held with their even bits inverted.
+  localparam logic [10:0] GROUP_EVEN = 11'b10101010101;
 
   logic        group_clk;
   logic [10:0] group_stored [0:47];
@@ -126,25 +126,44 @@ module ldpc_extract (
   for (genvar group = 0; group < 48; group++) begin : g_group
     localparam int BASE = 768 * (group / 24) + 32 * (group % 24);
 
-    logic [8:0]  partial;
-    logic [8:0]  partial_stored;
-    logic [10:0] group_sum;
-    logic [10:0] sum;
+    logic [3:0][6:0] flipped;
+    logic [3:0]      signs;
+    logic [6:0]      first_sum;
+    logic [7:0]      first_carry;
+    logic [7:0]      second_sum;
+    logic [7:0]      second_carry;
+    logic [7:0]      partial_sum;
+    logic [7:0]      partial_carry;
+    logic [1:0]      partial_signs;
+    logic [10:0]     group_sum;
+    logic [10:0]     sum;
 
+    // Carry-save reduction. Each carry word has a free bit 0, which takes
+    // one of the signs, and the last two signs are held apart. Bit 7 of the
+    // sum word is bit 7 of the first carry, and the carry out of bit 7 is
+    // always 0, since bit 7 of the other two words is.
     always_comb begin
-      partial = '0;
       for (int member = 0; member < 4; member++) begin
-        partial = partial + 9'(both_words[BASE + 8*member +: 7] ^ {7{both_words[BASE + 8*member + 7]}})
-                          + 9'(both_words[BASE + 8*member + 7]);
+        signs[member]   = both_words[BASE + 8*member + 7];
+        flipped[member] = both_words[BASE + 8*member +: 7] ^ {7{signs[member]}};
       end
+      first_sum    = flipped[0] ^ flipped[1] ^ flipped[2];
+      first_carry  = {(flipped[0] & flipped[1]) | (flipped[0] & flipped[2]) | (flipped[1] & flipped[2]), signs[0]};
+      second_sum   = {first_carry[7], first_sum ^ first_carry[6:0] ^ flipped[3]};
+      second_carry = {(first_sum & first_carry[6:0]) | (first_sum & flipped[3]) | (first_carry[6:0] & flipped[3]),
+                      signs[1]};
     end
 
     always_ff @(posedge clk) begin
-      partial_stored <= partial ^ PARTIAL_EVEN;
+      partial_sum   <= second_sum;
+      partial_carry <= second_carry;
+      partial_signs <= signs[3:2];
     end
 
+    // Accumulation
     assign group_sum = group_stored[group] ^ GROUP_EVEN;
-    assign sum       = (restart ? 11'd0 : group_sum) + {2'd0, partial_stored ^ PARTIAL_EVEN};
+    assign sum       = (restart ? 11'd0 : group_sum) + 11'(partial_sum) + 11'(partial_carry)
+                     + 11'(partial_signs[0]) + 11'(partial_signs[1]);
 
     always_ff @(posedge group_clk) begin
       group_stored[group] <= sum ^ GROUP_EVEN;

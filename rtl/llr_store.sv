@@ -62,13 +62,17 @@ module llr_store (
   localparam int MACROS = 7;
 
   // Macros pair up for read capture as {0, 2}, {1, 3}, {4, 6} and {5}.
-  function automatic logic [3:0] pair_of(input logic [2:0] macro);
-    case (macro)
-      3'd0, 3'd2: return 4'b0001;
-      3'd1, 3'd3: return 4'b0010;
-      3'd4, 3'd6: return 4'b0100;
-      default:    return 4'b1000;
-    endcase
+  function automatic logic [3:0] pair_of(input logic [6:0] macro);
+    return {macro[5], macro[4] || macro[6], macro[1] || macro[3], macro[0] || macro[2]};
+  endfunction
+
+  // One-hot word (m + c) mod 7 that macro m holds of a page in column c,
+  // where word 6 stands for none.
+  function automatic logic [6:0] held_word(input logic [6:0] column, input int macro);
+    logic [6:0] word;
+    for (int i = 0; i < 7; i++)
+      word[i] = column[(i - macro + 7) % 7];
+    return word;
   endfunction
 
   function automatic logic [2:0] lowest_word(input logic [2:0] words);
@@ -273,7 +277,8 @@ module llr_store (
 
   logic        request_valid;
   logic [2:0]  request_slot;
-  logic [7:0]  request_word;
+  logic [4:0]  request_block;
+  logic [2:0]  request_offset;
   logic        request_take;
   logic        out_waiting;
   logic        write_valid;
@@ -287,8 +292,9 @@ module llr_store (
 
   always_ff @(posedge clk) begin
     if (request_take) begin
-      request_slot <= out_read_slot;
-      request_word <= out_read_word;
+      request_slot   <= out_read_slot;
+      request_block  <= 5'(out_read_word / 8'd6);
+      request_offset <= 3'(out_read_word % 8'd6);
     end
   end
 
@@ -302,66 +308,97 @@ module llr_store (
   // words and the freeing walk.
 
   logic              port_decode;
+  logic              port_control;
+  logic              port_map;
   logic              port_hard;
   logic              port_out;
   logic              port_walk;
   logic [5:0]        port_slot_select;
-  logic [95:0]       port_block_select;
+  logic [2:0][95:0]  port_block_select;
   logic [6:0]        port_block;
-  logic [1:0]        port_subword;
+  logic [3:0]        port_subword;
+  logic              port_odd;
   logic              port_erase;
   logic [2:0]        port_out_word;
   logic [8:0]        table_page;
-  logic [6:0]        row_triple;
-  logic              take_decode;
-  logic              take_hard_now;
   logic              take_hard;
   logic              take_out;
+  logic              port_idle;
+  logic              out_ready;
   logic              out_leaving;
-  logic [2:0]        next_slot;
-  logic [6:0]        next_block;
 
   // An output word surely leaves when no decoder read and no write can
   // stand beside it. This is stricter than its real grant, which comes too
   // late in the cycle to steer the port.
-  assign out_leaving = out_waiting && !port_decode && (hard_pending == '0) && (collect_select == '0);
+  assign out_leaving = out_waiting && !port_control && (hard_pending == '0) && (collect_select == '0);
+  assign out_ready   = request_valid && (!out_waiting || out_leaving);
 
-  assign take_decode   = read_valid;
-  assign take_hard_now = !read_valid && hard_valid;
-  assign take_hard     = !read_valid && !hard_valid && hard_lookup;
-  assign take_out      = !read_valid && !hard_valid && !hard_lookup && request_valid && (!out_waiting || out_leaving);
-  assign take_walk     = !read_valid && !hard_valid && !hard_lookup && !(request_valid && (!out_waiting || out_leaving)) && walk_request;
+  assign take_hard = !read_valid && !hard_valid && hard_lookup;
+  assign port_idle = !read_valid && !hard_valid && !hard_lookup;
+  assign take_out  = port_idle && out_ready;
+  assign take_walk = port_idle && !out_ready && walk_request;
+
+  // Table selects
+  // Every source is decoded on its own. The early sources are merged first
+  // and the late output-word choice last. Without a request the walk is
+  // selected.
+
+  logic [5:0]  read_slot_select;
+  logic [5:0]  hard_slot_select;
+  logic [5:0]  held_slot_select;
+  logic [5:0]  request_slot_select;
+  logic [5:0]  walk_slot_select;
+  logic [5:0]  next_slot_select;
+  logic [95:0] read_block_select;
+  logic [95:0] hard_block_select;
+  logic [95:0] held_block_select;
+  logic [95:0] request_block_select;
+  logic [95:0] walk_block_select;
+  logic [95:0] next_block_select;
 
   always_comb begin
-    if (take_decode) begin
-      next_slot  = read_slot;
-      next_block = read_block;
-    end else if (take_hard_now) begin
-      next_slot  = hard_slot;
-      next_block = {2'b00, hard_pair[5:1]};
-    end else if (take_hard) begin
-      next_slot  = hard_slot_q;
-      next_block = {2'b00, hard_pair_q[5:1]};
-    end else if (take_out) begin
-      next_slot  = request_slot;
-      next_block = 7'(request_word / 8'd6);
-    end else begin
-      next_slot  = walk_slot;
-      next_block = walk_block;
+    for (int s = 0; s < 6; s++) begin
+      read_slot_select[s]    = (read_slot == 3'(s));
+      hard_slot_select[s]    = (hard_slot == 3'(s));
+      held_slot_select[s]    = (hard_slot_q == 3'(s));
+      request_slot_select[s] = (request_slot == 3'(s));
+      walk_slot_select[s]    = (walk_slot == 3'(s));
     end
+    for (int c = 0; c < 96; c++) begin
+      read_block_select[c]    = (read_block == 7'(c));
+      hard_block_select[c]    = ({2'b00, hard_pair[5:1]} == 7'(c));
+      held_block_select[c]    = ({2'b00, hard_pair_q[5:1]} == 7'(c));
+      request_block_select[c] = ({2'b00, request_block} == 7'(c));
+      walk_block_select[c]    = (walk_block == 7'(c));
+    end
+  end
+
+  always_comb begin
+    next_slot_select  = ({6{read_valid}} & read_slot_select)
+                      | ({6{!read_valid && hard_valid}} & hard_slot_select)
+                      | ({6{take_hard}} & held_slot_select)
+                      | ({6{port_idle}} & (out_ready ? request_slot_select : walk_slot_select));
+    next_block_select = ({96{read_valid}} & read_block_select)
+                      | ({96{!read_valid && hard_valid}} & hard_block_select)
+                      | ({96{take_hard}} & held_block_select)
+                      | ({96{port_idle}} & (out_ready ? request_block_select : walk_block_select));
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       port_decode   <= 1'b0;
+      port_control  <= 1'b0;
+      port_map      <= 1'b0;
       port_hard     <= 1'b0;
       port_out      <= 1'b0;
       port_walk     <= 1'b0;
       hard_lookup   <= 1'b0;
       request_valid <= 1'b0;
     end else begin
-      port_decode   <= take_decode;
-      port_hard     <= take_hard_now || take_hard;
+      port_decode   <= read_valid;
+      port_control  <= read_valid;
+      port_map      <= read_valid && read_erase;
+      port_hard     <= (!read_valid && hard_valid) || take_hard;
       port_out      <= take_out;
       port_walk     <= take_walk;
       hard_lookup   <= (hard_valid && read_valid) || (hard_lookup && !take_hard);
@@ -369,15 +406,20 @@ module llr_store (
     end
   end
 
+  // Every pair of table slots gets its own copy of the block select, so that
+  // a select register drives only the 18 gates of two entries. The sub-word
+  // select is empty without a decoder read, so the macro hits need no other
+  // term. The map address takes the block only after a decoder read, so it
+  // follows the read block alone.
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 6; s++)
-      port_slot_select[s] <= (next_slot == 3'(s));
-    for (int c = 0; c < 96; c++)
-      port_block_select[c] <= (next_block == 7'(c));
-    port_block    <= next_block;
-    port_subword  <= read_subword;
-    port_erase    <= read_erase;
-    port_out_word <= 3'(request_word % 8'd6);
+    port_slot_select  <= next_slot_select;
+    port_block_select <= {3{next_block_select}};
+    port_block        <= read_block;
+    for (int w = 0; w < 4; w++)
+      port_subword[w] <= read_valid && (read_subword == 2'(w));
+    port_odd          <= read_subword[0];
+    port_erase        <= read_erase;
+    port_out_word     <= request_offset;
   end
 
   llr_store_page_table u_page_table (
@@ -388,8 +430,7 @@ module llr_store (
     .write_page      (table_page_q),
     .slot_select     (port_slot_select),
     .block_select    (port_block_select),
-    .read_page       (table_page),
-    .read_row_triple (row_triple)
+    .read_page       (table_page)
   );
 
   logic       free_q;
@@ -420,46 +461,41 @@ module llr_store (
   // --------------------------------------------------------------------------
 
   // This is the longest path of the store: table lookup, then the macros
-  // and addresses of both words. Page {r, c} keeps word (m + c) mod 7 in
-  // macro m, at 6r + c, less one where m + c wraps. So each macro finds
-  // from c alone which word it holds and whether that is a word read, and
-  // forms its own address as 2 * (3r + k / 2) + k mod 2 from its offset k
-  // and the 3r that comes with the lookup. No word select and no full sum
-  // stand after the lookup.
+  // and addresses of both words. Macro m holds word (m + c) mod 7 of page
+  // {r, c}, so the column alone tells each macro whether its word is read
+  // and which row sum its address takes.
 
-  logic [2:0]             page_column;
+  logic [6:0]             read_column;
+  logic [3:0][6:0]        read_row_step;
+  logic [MACROS-1:0][3:0] read_step;
+  logic [MACROS-1:0]      read_low;
   logic [6:0]             first_read;
   logic [6:0]             second_read;
   logic [MACROS-1:0]      hit_first;
   logic [MACROS-1:0]      hit_second;
   logic [MACROS-1:0]      read_hit;
-  logic [MACROS-1:0][7:0] read_address;
 
-  assign page_column = table_page[2:0];
+  /* verilator lint_off PINCONNECTEMPTY */
+  llr_store_word_map u_read_map (
+    .page     (table_page),
+    .column   (read_column),
+    .row_step (read_row_step),
+    .step     (read_step),
+    .low      (read_low),
+    .address  ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Sub-word w starts in page word 3 * (w / 2) + w mod 2 and ends in the
-  // next one.
-  always_comb begin
-    case (port_subword)
-      2'd0:    first_read = 7'b0000001;
-      2'd1:    first_read = 7'b0000010;
-      2'd2:    first_read = 7'b0001000;
-      default: first_read = 7'b0010000;
-    endcase
-    second_read = {first_read[5:0], 1'b0};
-  end
+  // next one. Both are empty without a decoder read.
+  assign first_read  = {2'b00, port_subword[3], port_subword[2], 1'b0, port_subword[1], port_subword[0]};
+  assign second_read = {first_read[5:0], 1'b0};
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
-      logic [3:0] held;
-      logic [2:0] offset;
-      held            = {1'b0, page_column} + 4'(m);
-      held            = (held >= 4'd7) ? held - 4'd7 : held;
-      offset          = ({1'b0, page_column} + 4'(m) >= 4'd7) ? (page_column - 3'd1) : page_column;
-      hit_first[m]    = port_decode && first_read[held[2:0]];
-      hit_second[m]   = port_decode && second_read[held[2:0]];
-      read_hit[m]     = hit_first[m] || hit_second[m];
-      read_address[m] = {row_triple + {5'd0, offset[2:1]}, offset[0]};
+      hit_first[m]  = (held_word(read_column, m) & first_read) != '0;
+      hit_second[m] = (held_word(read_column, m) & second_read) != '0;
+      read_hit[m]   = hit_first[m] || hit_second[m];
     end
   end
 
@@ -483,20 +519,21 @@ module llr_store (
   logic [2:0]  hard_free;
   logic        hard_active;
   logic [2:0]  hard_pick;
-  logic [2:0]  hard_word;
+  logic [5:0]  hard_words;
   logic [11:0] collect_eligible;
   logic        hold_second;
-  logic        collect_actuator;
-  logic [2:0]  collect_word;
   logic [11:0] collect_try;
-  logic [8:0]  write_page;
-  logic [2:0]  write_page_word;
-  logic [2:0]  write_macro;
-  logic [7:0]  write_address;
-  logic [2:0]  out_macro;
-  logic [7:0]  out_address;
-  logic [MACROS-1:0] write_target;
-  logic [MACROS-1:0] out_target;
+  logic [2:0][6:0]              page_column;
+  logic [2:0][MACROS-1:0][7:0]  page_address;
+  logic [2:0][MACROS-1:0]       page_select;
+  logic [MACROS-1:0]      write_select;
+  logic [MACROS-1:0][7:0] write_address;
+  logic [5:0]             out_pick;
+  logic [6:0]             out_column;
+  logic [MACROS-1:0][7:0] out_address;
+  logic [MACROS-1:0]      out_select;
+  logic [MACROS-1:0]      write_target;
+  logic [MACROS-1:0]      out_target;
 
   // The attempt went through if its macro was written.
   assign attempt_blocked = (ram_write == '0);
@@ -508,36 +545,67 @@ module llr_store (
   assign hard_free        = hard_pending & ~hard_attempt;
   assign hard_active      = |hard_free;
   assign hard_pick        = lowest_word(hard_free);
-  assign hard_word        = (hard_pair_q[0] ? 3'd3 : 3'd0) + {1'b0, hard_pick[2], hard_pick[1]};
+  assign hard_words       = hard_pair_q[0] ? {hard_pick, 3'b000} : {3'b000, hard_pick};
   assign collect_eligible = {eligible[1] & {6{!hold_second}}, eligible[0]};
   assign collect_try      = hard_active ? 12'd0 : (collect_select & collect_eligible & ~collect_attempt);
-  assign collect_actuator = |collect_select[11:6];
+  assign write_valid      = hard_active || (collect_try != '0);
 
-  always_comb begin
-    collect_word = '0;
-    for (int i = 0; i < 6; i++)
-      collect_word = collect_word | ({3{collect_select[i] || collect_select[6 + i]}} & 3'(i));
+  // Every page that can be written is mapped from its register, and the
+  // picked word only selects among the results.
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  llr_store_word_map u_hard_map (
+    .page     (hard_page),
+    .column   (page_column[0]),
+    .row_step (),
+    .step     (),
+    .low      (),
+    .address  (page_address[0])
+  );
+
+  for (genvar a = 0; a < 2; a++) begin : g_collect_map
+    llr_store_word_map u_map (
+      .page     (word_page[a]),
+      .column   (page_column[1 + a]),
+      .row_step (),
+      .step     (),
+      .low      (),
+      .address  (page_address[1 + a])
+    );
   end
 
-  assign write_valid     = hard_active || (collect_try != '0);
-  assign write_page      = hard_active ? hard_page : word_page[collect_actuator];
-  assign write_page_word = hard_active ? hard_word : collect_word;
-
-  llr_store_word_map u_write_map (
-    .page    (write_page),
-    .word    (write_page_word),
-    .macro   (write_macro),
-    .address (write_address)
-  );
-
   llr_store_word_map u_out_map (
-    .page    (out_page),
-    .word    (out_word),
-    .macro   (out_macro),
-    .address (out_address)
+    .page     (out_page),
+    .column   (out_column),
+    .row_step (),
+    .step     (),
+    .low      (),
+    .address  (out_address)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
-  assign out_go = out_waiting && !port_decode && !(write_valid && write_macro == out_macro);
+  always_comb begin
+    for (int i = 0; i < 6; i++)
+      out_pick[i] = (out_word == 3'(i));
+    for (int m = 0; m < MACROS; m++) begin
+      page_select[0][m] = (held_word(page_column[0], m) & {1'b0, hard_words}) != '0;
+      page_select[1][m] = (held_word(page_column[1], m) & {1'b0, collect_select[5:0]}) != '0;
+      page_select[2][m] = (held_word(page_column[2], m) & {1'b0, collect_select[11:6]}) != '0;
+      out_select[m]     = (held_word(out_column, m) & {1'b0, out_pick}) != '0;
+    end
+  end
+
+  always_comb begin
+    if (hard_active) begin
+      write_select  = page_select[0];
+      write_address = page_address[0];
+    end else begin
+      write_select  = page_select[1] | page_select[2];
+      write_address = (collect_select[11:6] != '0) ? page_address[2] : page_address[1];
+    end
+  end
+
+  assign out_go = out_waiting && !port_control && !(write_valid && (write_select & out_select) != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -565,9 +633,9 @@ module llr_store (
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
-      write_target[m]  = write_valid && (write_macro == 3'(m));
-      out_target[m]    = out_go && (out_macro == 3'(m));
-      other_address[m] = write_target[m] ? write_address : out_address;
+      write_target[m]  = write_valid && write_select[m];
+      out_target[m]    = out_go && out_select[m];
+      other_address[m] = write_target[m] ? write_address[m] : out_address[m];
     end
   end
 
@@ -581,9 +649,16 @@ module llr_store (
     end
   end
 
+  // The row sum is picked together with the choice of a decoder read, so
+  // one and-or stage follows the lookup.
   always_ff @(posedge clk) begin
-    for (int m = 0; m < MACROS; m++)
-      ram_address[m] <= read_hit[m] ? read_address[m] : other_address[m];
+    for (int m = 0; m < MACROS; m++) begin
+      ram_address[m][7:1] <= {7{!read_hit[m]}} & other_address[m][7:1];
+      for (int j = 0; j < 4; j++)
+        if (read_hit[m] && read_step[m][j])
+          ram_address[m][7:1] <= read_row_step[j];
+      ram_address[m][0] <= read_hit[m] ? read_low[m] : other_address[m][0];
+    end
   end
 
   always_comb begin
@@ -681,7 +756,7 @@ module llr_store (
   logic [31:0] map_read_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign map_busy      = port_decode && port_erase;
+  assign map_busy      = port_map;
   assign map_ready     = !map_busy;
   assign map_take      = map_valid && !map_busy;
   assign map_read_data = map_read_word[23:0];
@@ -750,9 +825,9 @@ module llr_store (
     .rst               (rst),
     .issue_read        (port_decode),
     .issue_out         (out_go),
-    .issue_odd         (port_decode && port_subword[0]),
+    .issue_odd         (port_decode && port_odd),
     .issue_erase       (port_decode && port_erase),
-    .issue_pair_first  (port_decode ? pair_first : pair_of(out_macro)),
+    .issue_pair_first  (port_decode ? pair_first : pair_of(out_select)),
     .issue_pair_second (pair_second),
     .issue_member      (pair_member),
     .ram_read_data     (ram_read_data),

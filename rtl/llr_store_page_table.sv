@@ -12,9 +12,8 @@ module llr_store_page_table (
   input  logic [1:0][8:0] write_page,
 
   input  logic [5:0]      slot_select,
-  input  logic [95:0]     block_select,
-  output logic [8:0]      read_page,
-  output logic [6:0]      read_row_triple
+  input  logic [2:0][95:0] block_select,
+  output logic [8:0]      read_page
 );
 
   localparam int SLOTS  = 6;
@@ -78,31 +77,18 @@ module llr_store_page_table (
   // Read port
   // --------------------------------------------------------------------------
 
-  // The block select picks one entry of every slot first, so each select
-  // line drives only 54 gates, and the slot select then picks among six.
-  // Three times the page row, which the macro addresses need, is formed for
-  // every slot ahead of that last select, to take it off the longest path.
-
-  function automatic logic [6:0] row_triple(input logic [5:0] row);
-    logic [6:0] triple;
-    triple = '0;
-    for (int r = 0; r < 43; r++)
-      if (row == 6'(r))
-        triple = 7'(3 * r);
-    return triple;
-  endfunction
+  // Each pair of slots has its own copy of the block select, which picks
+  // one entry of every slot, and the slot select then picks among six.
 
   logic [SLOTS-1:0][8:0] slot_page;
 
   always_comb begin
-    read_page       = '0;
-    read_row_triple = '0;
+    read_page = '0;
     for (int s = 0; s < SLOTS; s++) begin
       slot_page[s] = '0;
       for (int c = 0; c < BLOCKS; c++)
-        slot_page[s] = slot_page[s] | ({9{block_select[c]}} & entry[s][c]);
-      read_page       = read_page | ({9{slot_select[s]}} & slot_page[s]);
-      read_row_triple = read_row_triple | ({7{slot_select[s]}} & row_triple(slot_page[s][8:3]));
+        slot_page[s] = slot_page[s] | ({9{block_select[s / 2][c]}} & entry[s][c]);
+      read_page = read_page | ({9{slot_select[s]}} & slot_page[s]);
     end
   end
 

@@ -1,32 +1,62 @@
 // ----------------------------------------------------------------------------
 // llr_store_word_map.sv
-// Macro and address of one page word
+// Macro addresses and column of one page
 // ----------------------------------------------------------------------------
 
 module llr_store_word_map (
-  input  logic [8:0] page,
-  input  logic [2:0] word,
-  output logic [2:0] macro,
-  output logic [7:0] address
+  input  logic [8:0]      page,
+  output logic [6:0]      column,
+  output logic [3:0][6:0] row_step,
+  output logic [6:0][3:0] step,
+  output logic [6:0]      low,
+  output logic [6:0][7:0] address
 );
 
   // A page number p = 7r + c is kept as {r, c}. Word i then has the linear
   // index 42r + 6c + i, which lies in macro (i - c) mod 7 at address
   // 6r + (6c + i) / 7, and (6c + i) / 7 is c when i >= c and c - 1 otherwise.
+  // Macro m thus holds word (m + c) mod 7 at offset k = c, or c - 1 where
+  // m + c wraps, and its address is 2 * (3r + k / 2) + k mod 2. The four sums
+  // 3r + j are a table of the row, and the column alone picks the sum (step)
+  // and the low bit of every macro, so no carry chain follows the column.
+  // The macro that holds no word of the page gets an unused address.
+
+  localparam int ROWS = 43;
 
   logic [5:0] row;
-  logic [2:0] column;
-  logic       wrap;
-  logic [2:0] offset;
-  logic [7:0] row_base;
 
-  assign row    = page[8:3];
-  assign column = page[2:0];
-  assign wrap   = (word < column);
+  assign row = page[8:3];
 
-  assign macro    = wrap ? (word - column + 3'd7) : (word - column);
-  assign offset   = wrap ? (column - 3'd1) : column;
-  assign row_base = {row, 2'b00} + {1'b0, row, 1'b0};
-  assign address  = row_base + {5'd0, offset};
+  always_comb begin
+    row_step = '0;
+    for (int r = 0; r < ROWS; r++)
+      if (row == 6'(r))
+        for (int j = 0; j < 4; j++)
+          row_step[j] = 7'(3 * r + j);
+  end
+
+  always_comb begin
+    for (int k = 0; k < 7; k++)
+      column[k] = (page[2:0] == 3'(k));
+    for (int m = 0; m < 7; m++) begin
+      step[m] = '0;
+      low[m]  = 1'b0;
+      for (int c = 0; c < 7; c++) begin
+        if (column[c]) begin
+          step[m][(c + m >= 7 ? c - 1 : c) / 2] = 1'b1;
+          low[m] = 1'((c + m >= 7 ? c - 1 : c) % 2);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 7; m++) begin
+      address[m][7:1] = '0;
+      for (int j = 0; j < 4; j++)
+        address[m][7:1] = address[m][7:1] | ({7{step[m][j]}} & row_step[j]);
+      address[m][0] = low[m];
+    end
+  end
 
 endmodule

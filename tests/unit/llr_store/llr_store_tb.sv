@@ -458,7 +458,7 @@ module llr_store_tb;
 
   always @(negedge clk) begin
     if (!rst) begin
-      seen_write_blocked       += int'(dut.write_valid && dut.read_hit[dut.write_macro]);
+      seen_write_blocked       += int'((dut.write_target & dut.read_hit) != '0);
       seen_out_blocked         += int'(dut.out_waiting && !dut.port_decode && !dut.out_go);
       seen_map_wait            += int'(map_valid && !map_ready);
       seen_two_pages           += int'(dut.page_granted == 2'b11);
