@@ -52,6 +52,10 @@ set_keep_hierarchy -all -across
 read_rtl -top $top {*}$env(RTL_FILES)
 read_sdc -read_dir $env(SIGNOFF_DIR) $env(SYNTH_SDC)
 
+# Enables shared by 16 bits or more become clock gates, whose test enable
+# the scan swap joins to test_mode.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+
 synthesize -stages $out_dir/stages
 
 write_netlist -flat -paths $out_dir/$top.v
