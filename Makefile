@@ -122,7 +122,7 @@ $(eval $(call layout_stage,3_5_place_dp,3_4_place_resized,,do-3_place.sdc))
 
 # Setup repair on the legal placement, which then stands as 3_place.odb for
 # the later stages.
-$(SUMS)/3_6_place_repair_timing.sum: $(RESULTS)/3_5_place_dp.odb $(FLOW_SETTINGS) FORCE
+$(SUMS)/3_6_place_repair_timing.sum: $(RESULTS)/3_5_place_dp.odb flow/scripts/place_repair_pre.tcl $(FLOW_SETTINGS) FORCE
 	$(refresh_sum)
 
 $(RESULTS)/3_6_place_repair_timing.odb: $(SUMS)/3_6_place_repair_timing.sum

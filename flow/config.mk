@@ -59,6 +59,9 @@ export MAX_ROUTING_LAYER   = M7
 # Scan chains are stitched by location once the cells have a place.
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
+# Setup repair after detailed placement, with the same barred cells
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair_pre.tcl
+
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

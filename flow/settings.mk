@@ -16,8 +16,8 @@ MACRO_NAMES     = fakeram7_256x256 fakeram7_256x32 fakeram_256x128
 
 # The platform's own list, and DFFHQx4, which has no scan twin. The full
 # and half adder cells drive long wires with slews that repair cannot
-# mend, so adders are built from gates.
-CELL_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1* HAxp5*
+# mend, so adders are built from gates. Clock gates are ICGx1 alone.
+CELL_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* FAx1* HAxp5*
 
 # Once the swap has put the scan flops in, repair may size them.
 LAYOUT_DONT_USE = $(filter-out SDF*,$(CELL_DONT_USE))

@@ -41,3 +41,39 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "swapped $swapped flops for scan flops"
+
+# Clock gates that synthesis inferred hold their test enable low. In test
+# mode every gate must pass the clock, so every SE pin that is not on the
+# test_mode port's own net joins it. The wrapper's gates already take
+# test_mode, through buffers that the floorplan's repair may have put in.
+# Tie cells left without loads go.
+set test_mode [[$block findBTerm test_mode] getNet]
+set joined 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_pin [$inst findITerm SE]
+    set net [$test_pin getNet]
+    if {$net eq $test_mode} {
+        continue
+    }
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+                dict set ties [[$iterm getInst] getName] $net
+            }
+        }
+        $test_pin disconnect
+    }
+    $test_pin connect $test_mode
+    incr joined
+}
+dict for {name net} $ties {
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [$block findInst $name]
+        odb::dbNet_destroy $net
+    }
+}
+puts "joined the test enable of $joined clock gates to the test_mode port"
