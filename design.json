@@ -46,7 +46,7 @@
     {"port": "rclk1", "period_ns": 1.333, "target_ns": 1.333},
     {"port": "rclk2", "period_ns": 1.333, "target_ns": 1.333},
     {"port": "rclk3", "period_ns": 1.333, "target_ns": 1.333},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 5.0}
+    {"port": "scan_clk", "period_ns": 5.0, "target_ns": 5.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -75,7 +75,10 @@
       "+test=core_reset",
       "+test=registers",
       "+test=budget",
-      "+test=lane_sweep"
+      "+test=lane_sweep",
+      "+test=locator",
+      "+test=overflow",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/specification.rst",

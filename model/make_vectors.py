@@ -62,6 +62,9 @@ QUICK_ITERATIONS = 2
 BURST_LENGTH = 600
 BURST_SIGMA = 10.0
 FAILING_SIGMA = 4.0
+SCATTERED_BURSTS = 4
+SCATTERED_LENGTH = 300
+PAIR_GROUPS = 2 * ldpc_code.CIRCULANT // sector.GROUP
 GAP = 64
 SLIP_START = 200
 SLIP_WORDS = 80
@@ -138,9 +141,18 @@ RUNS = [
     Run(7, "budget", [(CONTROL, 0x0F), (DECODE, 0x308), (THRESHOLD, 0x80)],
         ([Plan("failing", variable=True), clean(abort=sector.LANE_RESET)],
          [Plan("stop"), clean(abort=sector.LANE_RESET)])),
+    # Both sectors fail in every round, so that the data of the last round
+    # depend on every mark and erasure of the three locator rounds.
+    Run(11, "locator", [(CONTROL, 0x0F), (DECODE, 0x302), (THRESHOLD, 0xC0)],
+        ([Plan("scattered")], [Plan("scattered")])),
 ]
 REGISTER_NUMBER = 5
 SWEEP_NUMBER = 10
+OVERFLOW_NUMBER = 12
+OVERFLOW_WORDS = 1000
+OVERFLOW_MARK = 200
+SCAN_NUMBER = 13
+SCAN_WORDS = 400
 
 
 # ----------------------------------------------------------------------------
@@ -171,7 +183,7 @@ def sector_samples(model, plan, rng, offset, taps):
     codeword = model.encoder.encode(rng.integers(0, 2, model.encoder.information_bits))
     track = channel.Track([codeword], [GAP, GAP])
     start = track.starts[0]
-    sigma = FAILING_SIGMA if plan.kind == "failing" else plan.sigma
+    sigma = FAILING_SIGMA if plan.kind in ("failing", "scattered") else plan.sigma
     lanes = []
     for displacement in (0, offset):
         clean_samples = channel.reader_clean(track, taps, displacement)
@@ -186,6 +198,12 @@ def sector_samples(model, plan, rng, offset, taps):
         for lane in lanes:
             noise = rng.normal(0.0, BURST_SIGMA, BURST_LENGTH)
             lane[first:first + BURST_LENGTH] = channel.quantize(np.zeros(BURST_LENGTH), noise)
+    if plan.kind == "scattered":
+        for _ in range(SCATTERED_BURSTS):
+            first = int(rng.integers(0, ldpc_code.BITS - SCATTERED_LENGTH))
+            for lane in lanes:
+                noise = rng.normal(0.0, BURST_SIGMA, SCATTERED_LENGTH)
+                lane[first:first + SCATTERED_LENGTH] = channel.quantize(np.zeros(SCATTERED_LENGTH), noise)
     return codeword, lanes[0], lanes[1]
 
 
@@ -300,6 +318,13 @@ def accepted(item, settings):
                 and item.trace.maps[0].any() and 2 * len(distinct) >= len(outcomes))
     if item.plan.kind == "stop":
         return stop_rule_case(first) is not None and final.code == sector.OK and correct
+    if item.plan.kind == "scattered":
+        # every round fails and adds marks, and the marks reach every group position of a block pair
+        maps = item.trace.maps
+        grown = all((later & ~earlier).any() for earlier, later in zip(maps, maps[1:]))
+        positions = set(np.nonzero(maps[-1])[0] % PAIR_GROUPS) if maps else set()
+        return (final.code == sector.FAILED and len(item.trace.rounds) == settings.rounds + 1 and grown
+                and len(positions) == PAIR_GROUPS)
     if item.plan.kind == "clean":
         converged_at = first_converged(first)
         return check(item) is None and (item.plan.within is None or converged_at <= item.plan.within)
@@ -332,7 +357,7 @@ def build_actuator(model, actuator, run, registers):
     settings = sector.DecodeSettings.from_registers(registers[CONTROL], registers[DECODE], registers[THRESHOLD])
     items = []
     for index, plan in enumerate(plans):
-        searched = plan.kind in ("burst", "failing", "stop", "clean")
+        searched = plan.kind in ("burst", "failing", "stop", "clean", "scattered")
         attempts = SEARCH_ATTEMPTS if searched else 1
         for attempt in range(attempts):
             rng = np.random.default_rng([SEED, run.number, actuator, index, attempt])
@@ -509,8 +534,11 @@ def verify_lanes(run, actuator, items, lanes):
             raise SystemExit(f"{run.name} actuator {actuator} sector {index}: lane words disagree with the model")
 
 
-def write_unmarked(name, number, counts, registers):
-    """A run without sectors: random samples and no sync marks on each lane."""
+def write_unmarked(name, number, counts, registers, marked=(), mark_word=None):
+    """A run without sectors: random samples on each lane, with a sync mark only on the marked lanes.
+
+    A mark that the bench makes the block lose starts no sector, so no result is listed.
+    """
     folder = CASES / name
     if folder.exists():
         shutil.rmtree(folder)
@@ -518,12 +546,14 @@ def write_unmarked(name, number, counts, registers):
     rng = np.random.default_rng([SEED, number])
     for lane, count in enumerate(counts):
         samples = rng.integers(channel.SAMPLE_MIN, channel.SAMPLE_MAX + 1, count * channel.SAMPLES_PER_WORD)
-        words = channel.pack_words(samples, [])
+        marks = [mark_word * channel.SAMPLES_PER_WORD] if lane in marked else []
+        words = channel.pack_words(samples, marks)
         write_lines(folder / f"lane{lane}.hex", np.concatenate([words, [0]]), 7)
     write_lines(folder / "regs.hex", [(address << 32) | value for address, value in registers] + [0xFFF << 32], 11)
     for actuator in (0, 1):
         write_lines(folder / f"expect_a{actuator}.hex", terminator(), 32)
-    print(f"{name:<17} lane words without sync marks: {', '.join(str(count) for count in counts)}")
+    text = f", marked at word {mark_word} on lanes {', '.join(str(lane) for lane in marked)}" if marked else ""
+    print(f"{name:<17} lane words without sectors: {', '.join(str(count) for count in counts)}{text}")
 
 
 def main():
@@ -538,6 +568,11 @@ def main():
     if not selected or "lane_sweep" in selected:
         write_unmarked("lane_sweep", SWEEP_NUMBER, [SWEEP_WORDS] * 4,
                        [(COMBINE[0], 0x00034400), (COMBINE[1], 0x0003441F)])
+    if not selected or "overflow" in selected:
+        write_unmarked("overflow", OVERFLOW_NUMBER, [OVERFLOW_WORDS] * 4, [], marked=(2, 3),
+                       mark_word=OVERFLOW_MARK)
+    if not selected or "scan_mode" in selected:
+        write_unmarked("scan_mode", SCAN_NUMBER, [SCAN_WORDS] * 4, [])
 
 
 if __name__ == "__main__":

@@ -305,12 +305,25 @@ module pasilla_ldpc_tb;
   endfunction
 
   // ==========================================================================
-  // Core clock
+  // Core and scan clocks
   // ==========================================================================
 
+  localparam real SCAN_PERIOD_NS = 5.0;
+
+  // The scan run sets test_mode from the start and leaves core_clk low, so
+  // that every domain can only run from scan_clk.
   initial begin
     real edge_ns;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.833;
+    if ($test$plusargs("test=scan_mode")) begin
+      test_mode = 1'b1;
+      edge_ns = SCAN_PERIOD_NS / 2.0;
+      forever begin
+        #(edge_ns - $realtime);
+        scan_clk = ~scan_clk;
+        edge_ns = edge_ns + SCAN_PERIOD_NS / 2.0;
+      end
+    end
     edge_ns = period_ns / 2.0;
     forever begin
       #(edge_ns - $realtime);
@@ -351,7 +364,7 @@ module pasilla_ldpc_tb;
   task automatic wait_ack(input bit level, input real limit_ns);
     real began;
     began = $realtime;
-    while (reg_ack !== level && $realtime - began < limit_ns) @(reg_ack or posedge core_clk);
+    while (reg_ack !== level && $realtime - began < limit_ns) @(reg_ack or posedge core_clk or posedge scan_clk);
   endtask
 
   task automatic finish_request(input logic [11:0] address, input real limit_ns, output logic [31:0] read_data);
@@ -1251,6 +1264,75 @@ module pasilla_ldpc_tb;
     for (int lane = 0; lane < 4; lane++) set_lane_playing(lane, 1'b0);
   endtask
 
+  // Core reset while every lane streams, so that each elastic buffer fills
+  // and drops words. The marks of lanes 2 and 3 arrive just after the reset
+  // starts and must be flushed with the rest of the buffers, so they start
+  // no sector.
+  task automatic overflow_scenario();
+    logic [31:0] flags;
+    logic [3:0]  expected;
+    int          mark;
+
+    mark = lane_mark(2, 0);
+    if (mark < 3 || lane_mark(3, 0) != mark) begin
+      fail("overflow: lanes 2 and 3 need a mark on the same line");
+      return;
+    end
+    wait_lane_index(2, mark - 2);
+    $display("RESET %0.2f us core for 200 ns while every lane streams", now_us());
+    core_rst_n = 1'b0;
+    #(200.0);
+    core_rst_n = 1'b1;
+
+    wait_cycles(8);
+    read_register(STATUS, flags);
+    if (flags[5:2] != 4'hF)
+      fail($sformatf("STATUS reads 0x%08h after every lane streamed into a core reset, wanted overflow bits 0xF", flags));
+
+    // Each lane reset clears its own flag only
+    expected = 4'hF;
+    for (int lane = 0; lane < 4; lane++) begin
+      pulse_lane_reset(lane, 5.0);
+      wait_lane_edges(lane, 8);
+      wait_cycles(6);
+      expected[lane] = 1'b0;
+      read_register(STATUS, flags);
+      if (flags[5:2] != expected)
+        fail($sformatf("STATUS reads 0x%08h after the reset of lane %0d, wanted overflow bits 0x%0h", flags, lane,
+                       expected));
+    end
+  endtask
+
+  // Register access and lane words with every domain on scan_clk. The
+  // lane players run at the scan period and change their words 0.5 ns after
+  // its rising edge. The buffer-manager port is not judged here, because the
+  // clock gates stay open while test_mode is high.
+  task automatic scan_mode_run();
+    logic [31:0] water;
+    logic [31:0] flags;
+
+    power_up();
+    monitoring = 1'b0;
+    reset_beat_pending = 1'b0;
+    #(10 * SCAN_PERIOD_NS);
+
+    check_register(ID, reset_value(ID), "core clocked from scan_clk");
+    write_register(THRESHOLD, 32'h0000_1A5C);
+    check_register(THRESHOLD, 32'h0000_1A5C, "written with the core clocked from scan_clk");
+    check_register(FREE, FREE_PAGES, "core clocked from scan_clk");
+
+    start_lanes(0.0);
+    for (int lane = 0; lane < 4; lane++) wait_lane_index(lane, 64);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_register(WATER0 + 12'(lane), water);
+      if (water[7:4] == 4'd0 || water[3:0] > water[7:4] || water[7:4] > 4'd8)
+        fail($sformatf("WATER%0d reads 0x%08h with lane %0d streaming on scan_clk", lane, water, lane));
+    end
+    read_register(STATUS, flags);
+    if (flags != 32'd0) fail($sformatf("STATUS reads 0x%08h with every domain on scan_clk", flags));
+    for (int lane = 0; lane < 4; lane++) set_lane_playing(lane, 1'b0);
+  endtask
+
   // ==========================================================================
   // End of run
   // ==========================================================================
@@ -1312,14 +1394,18 @@ module pasilla_ldpc_tb;
     $display("RUN test %s core period %0.3f ns", test_name, period_ns);
 
     // Lane clocks at 750 MHz, actuator 1 at 375 MHz in the lane reset run
-    set_lane_clock(0, 1.3333, 0.00);
-    set_lane_clock(1, 1.3333, 0.41);
-    set_lane_clock(2, test_name == "lane_reset" ? 2.6667 : 1.3333, 0.23);
-    set_lane_clock(3, test_name == "lane_reset" ? 2.6667 : 1.3333, 0.87);
+    if (test_name == "scan_mode") begin
+      for (int lane = 0; lane < 4; lane++) set_lane_clock(lane, SCAN_PERIOD_NS, SCAN_PERIOD_NS / 2.0);
+    end else begin
+      set_lane_clock(0, 1.3333, 0.00);
+      set_lane_clock(1, 1.3333, 0.41);
+      set_lane_clock(2, test_name == "lane_reset" ? 2.6667 : 1.3333, 0.23);
+      set_lane_clock(3, test_name == "lane_reset" ? 2.6667 : 1.3333, 0.87);
+    end
 
     case (test_name)
       "workload_aligned", "workload_offset", "erased", "lane_reset", "core_reset", "registers", "budget",
-      "lane_sweep": ;
+      "lane_sweep", "locator", "overflow", "scan_mode": ;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         conclude();
@@ -1335,7 +1421,8 @@ module pasilla_ldpc_tb;
       note_configuration(register_writes[line][43:32], register_writes[line][31:0]);
     $display("VECTORS lanes %0d %0d %0d %0d lines, %0d writes, results a0 %0d a1 %0d", lane_length(0),
              lane_length(1), lane_length(2), lane_length(3), write_count, record_count[0], record_count[1]);
-    if (test_name != "lane_sweep" && test_name != "registers" && record_count[0] + record_count[1] == 0)
+    if (test_name != "lane_sweep" && test_name != "registers" && test_name != "overflow" &&
+        test_name != "scan_mode" && record_count[0] + record_count[1] == 0)
       fail("no result to check in this run");
 
     // Time limit from the lane streams and the longest decode the settings allow
@@ -1366,6 +1453,12 @@ module pasilla_ldpc_tb;
   initial begin : main
     setup();
     if (errors > 0) conclude();
+
+    if (test_name == "scan_mode") begin
+      scan_mode_run();
+      conclude();
+    end
+
     power_up();
     wait_cycles(30);
 
@@ -1412,6 +1505,7 @@ module pasilla_ldpc_tb;
       "core_reset": core_reset_scenario();
       "registers":  registers_in_traffic();
       "budget":     budget_scenario();
+      "overflow":   overflow_scenario();
       default:      ;
     endcase
 
