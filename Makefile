@@ -153,7 +153,11 @@ $(BUILD)/reports/place.txt: $(RESULTS)/3_6_place_repair_timing.odb $(BUILD)/repo
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
-picture: $(PICTURE)
+picture: $(PICTURE) $(PICTURE:.png=.small.png)
+
+# The documents carry a copy 400 pixels wide.
+$(PICTURE:.png=.small.png): $(PICTURE)
+	convert $< -resize 400x -colors 64 PNG8:$@
 
 $(PICTURE): $(PLACED_DEF) flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) CELL_VT='$(CELL_VT)' MACRO_NAMES='$(MACRO_NAMES)' \
@@ -199,3 +203,28 @@ equiv: $(NETLIST)
 
 ci:
 	scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+
+.PHONY: xprop test-xprop
+
+XPROP_NETLIST ?= $(NETLIST)
+XPROP_BAD      = $(BUILD)/xprop/bm_output_no_reset.sv
+
+xprop: $(XPROP_NETLIST)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(XPROP_RUN) $(BUILD)/xprop/rtl rtl
+	PLATFORM_DIR=$(PLATFORM_DIR) $(XPROP_RUN) $(BUILD)/xprop/netlist $(XPROP_NETLIST)
+
+# reset_pending of the output unit is left without its reset, which must
+# leave bm_valid unknown after the release.
+test-xprop:
+	@mkdir -p $(BUILD)/xprop
+	sed "/^      reset_pending <= 1'b1;$$/d" rtl/bm_output.sv > $(XPROP_BAD)
+	! cmp -s rtl/bm_output.sv $(XPROP_BAD)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(XPROP_RUN) $(BUILD)/xprop/bad rtl rtl/bm_output.sv=$(XPROP_BAD) \
+	  > $(BUILD)/xprop/bad.log 2>&1; test $$? -eq 1
+	@cat $(BUILD)/xprop/bad.log
+	grep -q "bm_valid is x" $(BUILD)/xprop/bad/logs/nominal.log $(BUILD)/xprop/bad/logs/mixed.log
+	@echo "the output unit without its reset fails as it should"

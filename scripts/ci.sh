@@ -52,6 +52,8 @@ step place make place
 step early make early
 step floorplan-check make check-floorplan
 step floorplan-check-fails make test-check-floorplan
+step xprop make xprop
+step xprop-fails make test-xprop
 step equivalence env EQUIV_WALL_S=1500 make equiv
 
 echo
