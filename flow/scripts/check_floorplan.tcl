@@ -417,7 +417,12 @@ report_check scan-swap $plain "([llength $scan] scan flops, no plain flop left)"
 # Chains are followed from each scan_in port through SI and QN to scan_out.
 source [file dirname [info script]]/scan_domains.tcl
 
-# The flop whose SI a net reaches, through buffers that repair put in
+# Buffers, hold buffers and inverters that repair may put into a chain
+proc chain_cell {inst} {
+    return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+# The flop whose SI a net reaches, through cells that repair put in
 proc next_flop {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -427,7 +432,7 @@ proc next_flop {net} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
             return $inst
         }
-        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        if {[chain_cell $inst]} {
             set found [next_flop [[$inst findITerm Y] getNet]]
             if {$found ne "NULL"} {
                 return $found
@@ -437,7 +442,7 @@ proc next_flop {net} {
     return NULL
 }
 
-# The scan_out port that a net reaches, through buffers
+# The scan_out port that a net reaches, through such cells
 proc scan_port {net} {
     foreach bterm [$net getBTerms] {
         if {[string match scan_out* [$bterm getName]]} {
@@ -446,7 +451,7 @@ proc scan_port {net} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        if {![$iterm isOutputSignal] && [chain_cell $inst]} {
             set found [scan_port [[$inst findITerm Y] getNet]]
             if {$found ne ""} {
                 return $found
