@@ -47,6 +47,23 @@ done
 gatesyn ref --top pasilla_ldpc "${lib_args[@]}" --remove-port scan_out \
     -o "$work/in/ref.v" --findings "$work/findings.txt" $files > "$work/ref.log" 2>&1
 
+# Undriven nets and z would also pass as don't care below, so the job stops
+# on them. The x that the RTL leaves open are listed for review.
+if grep -qE '^(undriven|z) ' "$work/findings.txt"; then
+    grep -E '^(undriven|z) ' "$work/findings.txt" >&2
+    echo "equiv: the reference has undriven or z nets, see $work/findings.txt" >&2
+    exit 4
+fi
+grep -E '^(x|full_case|parallel_case) ' "$work/findings.txt" || true
+
+# Proof settings
+# The reference holds x where the RTL leaves a value open (reads past the
+# end of a table, choices where no arm is taken), so golden_x is dont_care.
+# Under golden_x: free no relation between the registers is found and the
+# run ends with no answer. No reset is assumed, so the proof holds from any
+# power-up. A layout netlist has scan chains and gates whose test enable is
+# test_mode: EQUIV_CONSTANTS then holds scan_en and test_mode at 0, as in
+# functional mode.
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -56,15 +73,13 @@ verilog_design1_top: 'pasilla_ldpc'
 verilog_design2_top: 'pasilla_ldpc'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: [core_clk, rclk0, rclk1, rclk2, rclk3, scan_clk]
 control_rule: off
-constants: {scan_en: 0, test_mode: 0}
-reset: {core_rst_n: 0, lane0_rst_n: 0, lane1_rst_n: 0, lane2_rst_n: 0, lane3_rst_n: 0}
-reset_cycles: 8
+${EQUIV_CONSTANTS:+constants: {$EQUIV_CONSTANTS\}}
 hints: ['$stages']
-budget_wall_s: ${EQUIV_WALL_S:-2400}
+budget_wall_s: ${EQUIV_WALL_S:-900}
 threads: ${THREADS:-8}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
