@@ -25,9 +25,11 @@ to 128 that also carries the throughput of section 7, so the CNU count is 96.
 
 The requirements estimate the block at about 85,000 instances. The first
 synthesis counted 235,835 cells and, after area passes on the decoder and
-the detectors, 188,296 cells with 73,735 flops. The planned size is
-therefore corrected to about 190,000 cells. The Q delay lines of the 96
-CNUs alone hold about 27,000 flops, which the throughput needs.
+the detectors, 188,296 cells with 73,735 flops. With clock gates in place
+of wide enable multiplexers the count is 176,509 cells with 74,456 flops.
+The planned size is therefore corrected to about 177,000 cells. The Q
+delay lines of the 96 CNUs alone hold about 27,000 flops, which the
+throughput needs.
 
 The ports, registers, handshakes and status codes are specified in the
 interface document (Pasilla-LDPC interface, all sections). The signals
@@ -475,7 +477,7 @@ Reserved M7 tracks carry no pin.
 
 The outline is 2 wide by 3 high, with the long west edge facing the lanes.
 The core is sized for 58% utilization from the measured cell area. With
-45,183 um2 of macros and 34,000 um2 of cells it is 301.7 um by 452.8 um,
+45,183 um2 of macros and 33,313 um2 of cells it is 300.4 um by 450.6 um,
 against the plan's first estimate of 295 um by 442 um. It is frozen with
 the RTL.
 

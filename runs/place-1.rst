@@ -10,8 +10,8 @@ Run place-1: first placement at 833 ps
 1 Setting
 =========
 
-The RTL after the detector rebuild and the decoder's check-bank rework, with
-further area passes in progress, was taken through ``make place``:
+The RTL of commit acf4803 with the flow of commit e4de4bc was taken through
+``make place`` (the figures below are from the build of commit 7cfa704):
 synthesis at the slow corner, the outline from the measured cell area,
 macro and pin placement, taps, the power grid with the reserved M7 tracks,
 the scan swap, global placement with scan stitching, repair and detailed
@@ -66,7 +66,8 @@ synchronizer's first stage).
 3 Adder cells
 =============
 
-On an earlier netlist the worst path ran through an FAx1 whose SN output
+On an earlier netlist (RTL before the area passes of commit acf4803, not
+kept in the history) the worst path ran through an FAx1 whose SN output
 drove 17.7 fF at a 542 ps slew, 704 ps for that one cell. The adder cells
 have one drive strength and repair left them as they were. A fixed copy of
 the RTL was then placed with the adder cells, with FAx1 and HAxp5 barred,

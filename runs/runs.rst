@@ -15,11 +15,14 @@ need routing and are not reached yet.
 ==========  =======  ==========  =========  ==========  ========  ========  ===  ===========  ==========================
 Run         Commit   Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC  Cells        Record
 ==========  =======  ==========  =========  ==========  ========  ========  ===  ===========  ==========================
-synth-1     0fa88cc  synthesis   -242 est.  n/a         n/a       n/a       n/a  235,835      runs/synth-1.rst
-place-1     f7843b5  placement   -188.1     -41,599     -6.2      n/a       n/a  188,296      runs/place-1.rst
+synth-1     none     synthesis   -242 est.  n/a         n/a       n/a       n/a  235,835      runs/synth-1.rst
+place-1     7cfa704  placement   -188.1     -41,599     -6.2      n/a       n/a  188,296      runs/place-1.rst
+place-2     51166f3  placement   -34.1      -660.5      +2.0      n/a       n/a  176,509      runs/place-2.rst
 ==========  =======  ==========  =========  ==========  ========  ========  ===  ===========  ==========================
 
-The cells column is the synthesized count. The place-1 row is the last
-build of that record, on the RTL of commit 3edab8a with the flow of commit
-f7843b5; the record also compares the adder-cell and scan-resizing
-settings on earlier netlists.
+The cells column is the synthesized count. synth-1 was made on RTL that
+came before the first commit and is not kept in the history. The place-1
+row is the build of commit 7cfa704 (RTL of acf4803, flow of e4de4bc); its
+record also compares the adder-cell and scan-resizing settings on earlier
+netlists. The place-2 figures are after the repair stage that place-2
+added.

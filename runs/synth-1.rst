@@ -62,5 +62,7 @@ the output engine's request register.
 
 Not run: placement of this netlist.
 
-Command: ``make synth`` equivalent with 4 threads, commit of the RTL as
-integrated on the first day (before any area pass).
+Command: ``make synth`` equivalent with 4 threads, on the RTL as first
+integrated, before the area passes that commit acf4803 holds. That earlier
+RTL is not kept in the history, so this count cannot be rebuilt from the
+repository.
