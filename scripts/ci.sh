@@ -37,7 +37,7 @@ step() {
 step tools bash -c 'for tool in signoff verilator yosys openroad python3; do command -v $tool > /dev/null || { echo "missing $tool"; exit 1; }; done; make -s versions'
 
 # Function: lock, design, testbench and mutants
-step signoff-function signoff run signoff/pasilla_ldpc.toml --only lock,design,bench,mutants --out build/signoff/function
+step signoff-function signoff run signoff/pasilla_ldpc.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Model and unit tests
 step model python3 -m pytest -q -p no:cacheprovider model
