@@ -25,7 +25,7 @@ SETTING_NAMES := $(shell sed -n 's/^\([A-Z_0-9]*\) *=.*/\1/p' flow/settings.mk)
 CONSTRAINTS   = flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/ports.sdc
 FLOW_SETTINGS = flow/config.mk flow/settings.mk tools/tools.mk
 
-.PHONY: synth place early picture check-floorplan test-check-floorplan versions FORCE
+.PHONY: synth place route final early picture check-floorplan test-check-floorplan versions FORCE
 .DEFAULT_GOAL := place
 
 # ----------------------------------------------------------------------------
@@ -133,6 +133,23 @@ $(RESULTS)/3_6_place_repair_timing.odb: $(SUMS)/3_6_place_repair_timing.sum
 $(PLACED_DEF): $(RESULTS)/3_6_place_repair_timing.odb
 	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$@ $(LAYOUT_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/write_def.log 2>&1
 
+# Clock tree, routing, fill and the final database
+CTS_SCRIPTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl $(CONSTRAINTS)
+
+$(eval $(call layout_stage,4_1_cts,3_6_place_repair_timing,$(CTS_SCRIPTS),do-4_cts))
+$(eval $(call layout_stage,5_1_grt,4_1_cts))
+$(eval $(call layout_stage,5_2_route,5_1_grt))
+$(eval $(call layout_stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
+$(eval $(call layout_stage,6_1_fill,5_3_fillcell,flow/scripts/final_report_pre.tcl,do-6_1_fill.sdc do-6_final.sdc do-6_report))
+
+route: $(RESULTS)/5_3_fillcell.odb
+
+# The GDS is merged by KLayout from the final DEF and the kit's cell views.
+$(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-gds
+
+final: $(RESULTS)/6_final.gds
+
 # Slack before and after the repair
 $(BUILD)/reports/place_dp.txt: $(RESULTS)/3_5_place_dp.odb flow/scripts/report_place.tcl
 	@mkdir -p $(@D)
@@ -195,11 +212,23 @@ FORCE:
 # Equivalence and continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: equiv ci
+.PHONY: equiv equiv-layout ci
+
+EQUIV_ENV = CELL_VT='$(CELL_VT)' MACRO_NAMES='$(MACRO_NAMES)' THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 equiv: $(NETLIST)
-	CELL_VT='$(CELL_VT)' MACRO_NAMES='$(MACRO_NAMES)' THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(EQUIV_RUN) $(NETLIST) $(SYNTH_DIR)/stages $(BUILD)/equiv
+	$(EQUIV_ENV) $(EQUIV_RUN) $(NETLIST) $(SYNTH_DIR)/stages $(BUILD)/equiv
+
+# The placed netlist holds the scan chains, which functional mode shuts
+# with scan_en and test_mode low.
+LAYOUT_NETLIST = $(BUILD)/$(DESIGN_NAME).placed.v
+
+$(LAYOUT_NETLIST): $(RESULTS)/3_6_place_repair_timing.odb flow/scripts/write_netlist.tcl
+	NETLIST_ODB=3_place.odb NETLIST_OUT=$(abspath $@) $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/write_netlist.tcl) \
+	  RUN_LOG_NAME_STEM=3_netlist > /dev/null
+
+equiv-layout: $(LAYOUT_NETLIST)
+	$(EQUIV_ENV) EQUIV_CONSTANTS='scan_en: 0, test_mode: 0' $(EQUIV_RUN) $< $(SYNTH_DIR)/stages $(BUILD)/equiv_layout
 
 ci:
 	scripts/ci.sh
@@ -228,3 +257,101 @@ test-xprop:
 	@cat $(BUILD)/xprop/bad.log
 	grep -q "bm_valid is x" $(BUILD)/xprop/bad/logs/nominal.log $(BUILD)/xprop/bad/logs/mixed.log
 	@echo "the output unit without its reset fails as it should"
+
+# ----------------------------------------------------------------------------
+# Gray pointer and clock tree reports
+# ----------------------------------------------------------------------------
+
+.PHONY: gray-report clock-report test-gray-report test-clock-report
+
+REPORT_ODB     ?= $(if $(wildcard $(RESULTS)/6_final.odb),$(RESULTS)/6_final.odb,$(RESULTS)/4_1_cts.odb)
+REPORT_CORNERS := $(shell sed -n 's/^export CORNERS *= *//p' flow/config.mk)
+REPORT_THREADS ?= 2
+REPORTS         = $(BUILD)/reports
+REPORT_TABLES   = python3 flow/scripts/report_tables.py
+
+GRAY_SPREAD_PS     ?= 200
+GRAY_DELAY_PS      ?= 600
+GRAY_LANES         ?= 0 1 2 3
+GRAY_BITS          ?= 4
+GRAY_TABLE         ?= $(REPORTS)/gray.txt
+GRAY_DIR           ?= $(REPORTS)/gray
+
+CLOCK_INSERTION_PS ?= 380
+CLOCK_SKEW_PS      ?= 60
+CLOCKS_FUNC        ?= core_clk,rclk0,rclk1,rclk2,rclk3
+CLOCKS_SHIFT       ?= scan_clk
+CLOCK_TABLE        ?= $(REPORTS)/clocks.txt
+CLOCK_DIR          ?= $(REPORTS)/clocks
+
+GRAY_SESSIONS  = $(foreach corner,$(REPORT_CORNERS),$(GRAY_DIR)/func_$(corner).txt)
+CLOCK_SESSIONS = $(foreach mode,func shift,$(foreach corner,$(REPORT_CORNERS),$(CLOCK_DIR)/$(mode)_$(corner).txt))
+
+# One tool session for each mode and corner, named MODE_CORNER
+define report_session
+	@mkdir -p $(@D)
+	REPORT_ODB=$(abspath $(REPORT_ODB)) REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	REPORT_SDC=$(abspath flow/constraints/$(word 1,$(subst _, ,$*)).sdc) REPORT_OUT=$(abspath $@) \
+	$(ORFS) run NUM_CORES=$(REPORT_THREADS) RUN_SCRIPT=$(abspath flow/scripts/$(1)) \
+	  LOG_DIR=$(abspath $(@D)) RUN_LOG_NAME_STEM=$* > /dev/null || { tail -20 $(@D)/$*.log; exit 1; }
+endef
+
+$(GRAY_DIR)/inputs.sum: $(REPORT_ODB) flow/scripts/report_load.tcl flow/scripts/gray_report.tcl $(CONSTRAINTS) $(FLOW_SETTINGS) FORCE
+	$(refresh_sum)
+
+$(CLOCK_DIR)/inputs.sum: $(REPORT_ODB) flow/scripts/report_load.tcl flow/scripts/clock_report.tcl $(CONSTRAINTS) $(FLOW_SETTINGS) FORCE
+	$(refresh_sum)
+
+$(GRAY_DIR)/%.txt: $(GRAY_DIR)/inputs.sum
+	$(call report_session,gray_report.tcl)
+
+$(CLOCK_DIR)/%.txt: $(CLOCK_DIR)/inputs.sum
+	$(call report_session,clock_report.tcl)
+
+gray-report: $(GRAY_SESSIONS)
+	@mkdir -p $(dir $(GRAY_TABLE))
+	$(REPORT_TABLES) --out $(GRAY_TABLE) --corners '$(REPORT_CORNERS)' gray \
+	  --spread $(GRAY_SPREAD_PS) --delay $(GRAY_DELAY_PS) --lanes '$(GRAY_LANES)' --bits $(GRAY_BITS) $(GRAY_SESSIONS)
+
+clock-report: $(CLOCK_SESSIONS)
+	@mkdir -p $(dir $(CLOCK_TABLE))
+	$(REPORT_TABLES) --out $(CLOCK_TABLE) --corners '$(REPORT_CORNERS)' clocks \
+	  --insertion $(CLOCK_INSERTION_PS) --skew $(CLOCK_SKEW_PS) \
+	  --clocks func=$(CLOCKS_FUNC) --clocks shift=$(CLOCKS_SHIFT) $(CLOCK_SESSIONS)
+
+# Bounds far under the measured figures and a fifth lane must fail the
+# Gray report, and so must a session cut off before its end.
+test-gray-report: $(GRAY_SESSIONS)
+	@mkdir -p $(BUILD)/tests
+	! $(MAKE) --no-print-directory gray-report GRAY_SPREAD_PS=20 GRAY_DELAY_PS=50 GRAY_LANES='0 1 2 3 4' \
+	  GRAY_TABLE=$(BUILD)/tests/gray_bad.txt > $(BUILD)/tests/gray_bad.log 2>&1
+	grep -q "^FAIL lane 0 write slow: spread .* over 20 ps" $(BUILD)/tests/gray_bad.txt
+	grep -q "^FAIL lane 0 read fast: bit 0 delay .* over 50 ps" $(BUILD)/tests/gray_bad.txt
+	grep -q "^FAIL lane 4 write slow: bit 0 not found" $(BUILD)/tests/gray_bad.txt
+	grep -q "^gray: FAIL" $(BUILD)/tests/gray_bad.txt
+	sed '$$d' $(firstword $(GRAY_SESSIONS)) > $(BUILD)/tests/gray_cut.txt
+	! $(REPORT_TABLES) --out $(BUILD)/tests/gray_cut_table.txt --corners '$(REPORT_CORNERS)' gray \
+	  --spread $(GRAY_SPREAD_PS) --delay $(GRAY_DELAY_PS) --lanes '$(GRAY_LANES)' --bits $(GRAY_BITS) \
+	  $(BUILD)/tests/gray_cut.txt $(wordlist 2,$(words $(GRAY_SESSIONS)),$(GRAY_SESSIONS)) > /dev/null
+	grep -q "^FAIL unreadable results: .*no end line" $(BUILD)/tests/gray_cut_table.txt
+	@echo "the Gray report fails on low bounds, a missing lane and a cut session as it should"
+
+# Bounds far under the measured figures, a clock that reaches no register and
+# the placed database, which has no tree yet, must fail the clock report.
+# The placed database is not a prerequisite, so that the test never starts
+# the flow.
+TEST_PLACED_ODB ?= $(RESULTS)/3_place.odb
+
+test-clock-report: $(CLOCK_SESSIONS)
+	@mkdir -p $(BUILD)/tests
+	test -f $(TEST_PLACED_ODB)
+	! $(MAKE) --no-print-directory clock-report CLOCK_INSERTION_PS=50 CLOCK_SKEW_PS=1 CLOCKS_SHIFT=scan_clk,core_clk \
+	  CLOCK_TABLE=$(BUILD)/tests/clocks_bad.txt > $(BUILD)/tests/clocks_bad.log 2>&1
+	grep -q "^FAIL rclk0 func slow: insertion .* over 50 ps" $(BUILD)/tests/clocks_bad.txt
+	grep -q "^FAIL scan_clk shift fast: skew .* over 1 ps" $(BUILD)/tests/clocks_bad.txt
+	grep -q "^FAIL core_clk shift slow: core_clk is not a clock of the mode" $(BUILD)/tests/clocks_bad.txt
+	grep -q "^clocks: FAIL" $(BUILD)/tests/clocks_bad.txt
+	! $(MAKE) --no-print-directory clock-report REPORT_ODB=$(TEST_PLACED_ODB) CLOCK_DIR=$(BUILD)/tests/clocks_placed \
+	  CLOCK_TABLE=$(BUILD)/tests/clocks_placed.txt > $(BUILD)/tests/clocks_placed.log 2>&1
+	grep -q "^FAIL func slow: clocks ideal, no clock tree in the database" $(BUILD)/tests/clocks_placed.txt
+	@echo "the clock report fails on low bounds, a clock without registers and a database without a tree as it should"

@@ -67,7 +67,23 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The SRAM clock pins leave the tree before it is built and join a register
+# leaf after it, and the trunk nets get a rule of double width and spacing.
+# Copies of the clock muxes are barred, because their scan inputs would hang
+# on the unbuffered scan_clk net. Without -max_skew the repair keeps the tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SDC_FILE           = $(FLOW_DIR)/constraints/func.sdc
+export CTS_ARGS               = -apply_ndr none -no_gate_clones -buf_list {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report_pre.tcl
 
 export SKIP_REPORT_METRICS = 1

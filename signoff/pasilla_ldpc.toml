@@ -8,7 +8,7 @@ design  = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/results/asap7/pasilla_ldpc/base/1_synth.v"
+synth = "build/flow/synth/pasilla_ldpc.v"
 def   = "build/flow/results/asap7/pasilla_ldpc/base/6_final.def"
 gds   = "build/flow/results/asap7/pasilla_ldpc/base/6_final.gds"
 

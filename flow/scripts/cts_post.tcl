@@ -1,0 +1,148 @@
+# ----------------------------------------------------------------------------
+# cts_post.tcl
+# SRAM clock pins, trunk rule and timing repair after the tree
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+proc clock_buffer_output {inst} {
+    if {![string match BUF* [[$inst getMaster] getName]]} { return "NULL" }
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} { return [$pin getNet] }
+    }
+    return "NULL"
+}
+
+# The builder may copy a clock mux and feed each copy from its own buffers,
+# so copies are found by the sources of their inputs, behind the buffers.
+proc net_source {net} {
+    while {1} {
+        set driver "NULL"
+        foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver [$pin getInst] } }
+        if {$driver eq "NULL"} { return [$net getName] }
+        if {![string match BUF* [[$driver getMaster] getName]]} { return [$driver getName] }
+        foreach pin [$driver getITerms] { if {[$pin isInputSignal]} { set net [$pin getNet] } }
+    }
+}
+
+proc input_sources {inst} {
+    set sources {}
+    foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            lappend sources [[$pin getMTerm] getName] [net_source [$pin getNet]]
+        }
+    }
+    return [lsort -stride 2 $sources]
+}
+
+proc root_copies {root} {
+    set nets [list $root]
+    foreach pin [$root getITerms] {
+        if {![$pin isOutputSignal]} continue
+        set driver [$pin getInst]
+        set name [[$driver getMaster] getName]
+        set family [string range $name 0 [string first _ASAP7 $name]]
+        set sources [input_sources $driver]
+        foreach copy [[ord::get_db_block] getInsts] {
+            if {$copy eq $driver || ![string match $family* [[$copy getMaster] getName]]} continue
+            if {[input_sources $copy] ne $sources} continue
+            foreach output [$copy getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+# SRAM clock pins
+
+# Each pin goes onto the nearest leaf net under the net it left, so that the
+# macro is clocked with the registers of that leaf. A leaf net is driven by
+# a buffer of the tree and has flops among its loads. A macro's clock pin
+# weighs as much as some 40 flops, so it takes a leaf of its own, and a
+# leaf driver weaker than BUFx12f is swapped for one.
+set used_leaves {}
+foreach entry $::sram_clock_pins {
+    lassign $entry inst_name root_name
+    set pin [[$block findInst $inst_name] findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set nets [root_copies [$block findNet $root_name]]
+    set best "NULL"
+    set best_distance inf
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        set leaf 0
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set below [clock_buffer_output [$load getInst]]
+            if {$below ne "NULL"} {
+                lappend nets $below
+            } elseif {![string match ICG* [[[$load getInst] getMaster] getName]]} {
+                set leaf 1
+            }
+        }
+        if {!$leaf || [dict exists $used_leaves [$net getName]]} continue
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set box [[$driver getInst] getBBox]
+            set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq "NULL"} { error "No leaf net left for $inst_name/clk" }
+    $pin connect $best
+    dict set used_leaves [$best getName] 1
+    foreach driver [$best getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set leaf_buffer [$driver getInst]
+        if {[regexp {^BUFx(\d+)} [[$leaf_buffer getMaster] getName] -> drive] && $drive < 12} {
+            $leaf_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+        }
+    }
+    puts [format "%s/clk on %s, %.1f um from its driver" $inst_name [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Trunk rule
+
+# Clock nets that drive only buffers of the tree are the trunk. They are
+# routed at double width and spacing.
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads 0
+    set trunk 1
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        incr loads
+        if {[clock_buffer_output [$pin getInst]] eq "NULL"} { set trunk 0; break }
+    }
+    if {$trunk && $loads} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+    }
+}
+puts "Trunk nets on the wide rule: $trunk_nets"
+
+# Functional constraints
+
+# The flow has dropped SDC_FILE by now. Sourcing the constraints again puts
+# the port budgets on the built tree.
+set ::clock_tree_built 1
+source $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Timing repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    puts [format "Worst slack at %s: setup %.1f ps, hold %.1f ps" $corner \
+        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
