@@ -90,7 +90,7 @@ module bm_output #(
 
   // Every request reserves a buffer entry until its word has left, so read
   // data never finds the buffer full. The entry freed by this cycle's pop
-  // can be reserved at once, which puts bm_ready in front of the request
+  // can be reserved at once, which puts pop in front of the request
   // register. Full rate needs a read latency of at most 2 * DEPTH - 3.
 
   logic [7:0]       request_word;
@@ -166,8 +166,8 @@ module bm_output #(
 
   // Beat 2i carries bits 127:0 of word i and beat 2i+1 bits 255:128. A beat
   // is formed whenever the skid register is empty, so bm_ready reaches only
-  // the output and skid registers' selects and not the beat logic, which
-  // keeps the port's 400 ps input delay off the long paths.
+  // the output register's select and the handshake flops, not the beat
+  // logic, which keeps the port's 400 ps input delay off the long paths.
 
   logic [8:0]   beat;
   logic         space;
@@ -191,10 +191,11 @@ module bm_output #(
   // data_ready is active && decoded && held != 0, formed a cycle ahead from
   // the next state of the three, so that load_data and pop are one gate
   // from the registers. group_ready and skid_select hold a copy of
-  // data_ready and of skid_valid for each data group.
+  // data_ready and of skid_valid for each data group, and skid_select one
+  // more for the status.
   logic              data_ready;
   logic [GROUPS-1:0] group_ready;
-  logic [GROUPS-1:0] skid_select;
+  logic [GROUPS:0]   skid_select;
   logic              held_left;
   logic              ready_next;
 
@@ -295,53 +296,79 @@ module bm_output #(
 
   // Output and skid registers
   //
-  // bm_ready reaches the data registers only through the enables of two
-  // clock gates. A multiplexer enable on every output flop would spread the
-  // late bm_ready over 290 loads.
+  // Both clock gates open on registered state alone, so that bm_ready reaches
+  // no gate enable. bm_ready instead selects between the new beat and the
+  // held one at the output flops. Once the reset has run, the output holds
+  // zero data and status whenever bm_valid is low and no beat is formed,
+  // which is what it would load, so the gate may stay shut then.
+  //
+  // The skid register takes every beat formed while bm_valid is high, even
+  // one that goes straight to the output. skid_valid then stays low and the
+  // skid register is written again before it is next read.
 
   logic output_clock;
   logic skid_clock;
-  logic skid_load;
+  logic output_open;
+  logic skid_open;
 
   assign output_free = !bm_valid || bm_ready;
-  assign skid_load   = !output_free && beat_valid;
+  assign output_open = bm_valid || beat_valid;
+  assign skid_open   = bm_valid && beat_valid;
 
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_free),
+    .enable      (output_open),
     .test_enable (test_enable),
     .clk_gated   (output_clock)
   );
 
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (skid_open),
     .test_enable (test_enable),
     .clk_gated   (skid_clock)
   );
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      bm_valid     <= 1'b0;
-      skid_valid   <= 1'b0;
-      skid_select  <= '0;
-      last_decoded <= 1'b0;
+      bm_valid    <= 1'b0;
+      skid_valid  <= 1'b0;
+      skid_select <= '0;
     end else if (output_free) begin
-      bm_valid     <= skid_valid || beat_valid;
-      skid_valid   <= 1'b0;
-      skid_select  <= '0;
-      last_decoded <= skid_valid ? skid_last_decoded : beat_last_decoded;
+      bm_valid    <= skid_valid || beat_valid;
+      skid_valid  <= 1'b0;
+      skid_select <= '0;
     end else if (beat_valid) begin
       skid_valid  <= 1'b1;
       skid_select <= '1;
     end
   end
 
+  // last_decoded has its next value for either level of bm_ready formed
+  // ahead, reset included, so that bm_ready is its last select. Without the
+  // kept nets synthesis folds bm_ready into the reset and enable logic, four
+  // gates deep.
+  (* keep *) logic last_ready;
+  (* keep *) logic last_waiting;
+
+  assign last_ready   = !rst && (skid_valid ? skid_last_decoded : beat_last_decoded);
+  assign last_waiting = bm_valid ? !rst && last_decoded : last_ready;
+
+  always_ff @(posedge clk) begin
+    last_decoded <= bm_ready ? last_ready : last_waiting;
+  end
+
   // The output registers hold the complement, so that the ports take the
-  // flop outputs straight with no inverter in front of the pins.
-  logic [127:0] output_data;
+  // flop outputs straight with no inverter in front of the pins. Their
+  // block is kept so that synthesis does not gate them on output_free,
+  // which would put bm_ready back on a gate enable. The kept next values
+  // stop the bm_ready select from being merged into the skid multiplexer.
+  (* keep *) logic [127:0] output_data;
+  (* keep *) logic [15:0]  output_status;
   logic [127:0] bm_data_n;
   logic [15:0]  bm_status_n;
+
+  assign output_status = skid_select[GROUPS] ? skid_status : beat_status;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -350,9 +377,12 @@ module bm_output #(
     end
   end
 
+  (* keep *)
   always_ff @(posedge output_clock) begin
-    bm_data_n   <= ~output_data;
-    bm_status_n <= ~(skid_valid ? skid_status : beat_status);
+    if (output_free) begin
+      bm_data_n   <= ~output_data;
+      bm_status_n <= ~output_status;
+    end
   end
 
   assign bm_data   = ~bm_data_n;
@@ -404,6 +434,6 @@ module bm_output #(
     data_ready == (active && decoded && (held != '0)) && group_ready == {GROUPS{data_ready}});
 
   a_skid_select : assert property (@(posedge clk) disable iff (rst)
-    skid_select == {GROUPS{skid_valid}});
+    skid_select == {(GROUPS + 1){skid_valid}});
 
 endmodule
