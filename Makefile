@@ -3,6 +3,18 @@
 # Synthesis, layout and checks of pasilla_ldpc
 # ----------------------------------------------------------------------------
 
+# Main targets
+#   synth, place, route, final     flow stages, final ends with the GDS
+#   early, check-floorplan         early sign-off and floorplan check on the placed DEF
+#   route-drc, route-slack         router violations and extracted slacks of the routed block
+#   gray-report, clock-report      Gray pointer buses and clock trees
+#   xprop                          four-state reset check
+#   equiv, equiv-final             equivalence of the synthesized and the routed netlist with the RTL
+#   picture                        pictures of the placed and the routed block
+#   signoff                        the whole sign-off and the checks above
+#   ci                             the CI steps (scripts/ci.sh)
+#   test-*                         each own check on a bad input, which must fail
+
 include flow/settings.mk
 include tools/tools.mk
 
@@ -19,6 +31,7 @@ SUMS          = $(BUILD)/sums
 OUTLINE       = $(BUILD)/outline.mk
 PLACED_DEF    = $(BUILD)/$(DESIGN_NAME).placed.def
 PICTURE       = $(BUILD)/$(DESIGN_NAME).placed.png
+ROUTED_PICTURE = $(BUILD)/$(DESIGN_NAME).routed.png
 
 SETTING_NAMES := $(shell sed -n 's/^\([A-Z_0-9]*\) *=.*/\1/p' flow/settings.mk)
 
@@ -170,7 +183,16 @@ $(BUILD)/reports/place.txt: $(RESULTS)/3_6_place_repair_timing.odb $(BUILD)/repo
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
-picture: $(PICTURE) $(PICTURE:.png=.small.png)
+picture: $(PICTURE) $(PICTURE:.png=.small.png) $(ROUTED_PICTURE) $(ROUTED_PICTURE:.png=.small.png)
+
+
+$(ROUTED_PICTURE): $(RESULTS)/6_1_fill.odb flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) CELL_VT='$(CELL_VT)' MACRO_NAMES='$(MACRO_NAMES)' \
+	DEF_FILE=$(abspath $(RESULTS)/6_final.def) PICTURE=$(abspath $@) $(VIEW_EXE) -no_init -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/picture_routed.log 2>&1
+	@echo $@
+
+$(ROUTED_PICTURE:.png=.small.png): $(ROUTED_PICTURE)
+	convert $< -resize 400x -colors 64 PNG8:$@
 
 # The documents carry a copy 400 pixels wide.
 $(PICTURE:.png=.small.png): $(PICTURE)
@@ -212,7 +234,7 @@ FORCE:
 # Equivalence and continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: equiv equiv-layout ci
+.PHONY: equiv equiv-layout equiv-final ci
 
 EQUIV_ENV = CELL_VT='$(CELL_VT)' MACRO_NAMES='$(MACRO_NAMES)' THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
@@ -229,6 +251,10 @@ $(LAYOUT_NETLIST): $(RESULTS)/3_6_place_repair_timing.odb flow/scripts/write_net
 
 equiv-layout: $(LAYOUT_NETLIST)
 	$(EQUIV_ENV) EQUIV_CONSTANTS='scan_en: 0, test_mode: 0' $(EQUIV_RUN) $< $(SYNTH_DIR)/stages $(BUILD)/equiv_layout
+
+# The routed netlist, the last one of the flow, in the same way
+equiv-final: $(RESULTS)/6_1_fill.odb
+	$(EQUIV_ENV) EQUIV_CONSTANTS='scan_en: 0, test_mode: 0' $(EQUIV_RUN) $(RESULTS)/6_final.v $(SYNTH_DIR)/stages $(BUILD)/equiv_final
 
 ci:
 	scripts/ci.sh
@@ -355,3 +381,50 @@ test-clock-report: $(CLOCK_SESSIONS)
 	  CLOCK_TABLE=$(BUILD)/tests/clocks_placed.txt > $(BUILD)/tests/clocks_placed.log 2>&1
 	grep -q "^FAIL func slow: clocks ideal, no clock tree in the database" $(BUILD)/tests/clocks_placed.txt
 	@echo "the clock report fails on low bounds, a clock without registers and a database without a tree as it should"
+
+# ----------------------------------------------------------------------------
+# Routed block: router violations and slacks
+# ----------------------------------------------------------------------------
+
+.PHONY: route-drc route-slack test-route-check
+
+SLACK_DIR      = $(REPORTS)/slack
+SLACK_SESSIONS = $(foreach mode,func shift,$(foreach corner,$(REPORT_CORNERS),$(SLACK_DIR)/$(mode)_$(corner).txt))
+
+$(SLACK_DIR)/inputs.sum: $(REPORT_ODB) flow/scripts/report_load.tcl flow/scripts/slack_report.tcl $(CONSTRAINTS) $(FLOW_SETTINGS) FORCE
+	$(refresh_sum)
+
+$(SLACK_DIR)/%.txt: $(SLACK_DIR)/inputs.sum
+	$(call report_session,slack_report.tcl)
+
+route-drc: $(RESULTS)/5_2_route.odb
+	python3 scripts/check_route.py drc $(BUILD)/logs/asap7/$(DESIGN_NAME)/base/5_2_route.log \
+	  $(BUILD)/reports/asap7/$(DESIGN_NAME)/base/5_route_drc.rpt
+
+route-slack: $(SLACK_SESSIONS)
+	python3 scripts/check_route.py slack $(SLACK_SESSIONS)
+
+# A route with markers left, a negative slack and a session cut short must
+# each fail.
+test-route-check:
+	! python3 scripts/check_route.py drc tests/cases/route_bad/5_2_route.log tests/cases/route_bad/5_route_drc.rpt
+	! python3 scripts/check_route.py slack tests/cases/route_bad/func_slow.txt
+	! python3 scripts/check_route.py slack tests/cases/route_bad/func_fast.txt
+	@echo "the route checks fail on bad input as they should"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+
+# The whole sign-off on the routed block, then the project's own checks.
+# Four cores keep the run within the machine's memory at this size. Every
+# step runs, and the target fails if any of them failed.
+signoff: $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml -j 4 --out $(BUILD)/signoff_full || status=1; \
+	for check in route-drc route-slack gray-report clock-report xprop; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status

@@ -54,7 +54,19 @@ step floorplan-check make check-floorplan
 step floorplan-check-fails make test-check-floorplan
 step xprop make xprop
 step xprop-fails make test-xprop
-step equivalence env EQUIV_WALL_S=1500 make equiv
+
+# Clock tree, routing, fill and GDS, and the checks of the routed block
+step final make final
+step route-drc make route-drc
+step route-slack make route-slack
+step route-check-fails make test-route-check
+step gray-report make gray-report
+step gray-report-fails make test-gray-report
+step clock-report make clock-report
+step clock-report-fails make test-clock-report
+
+# Equivalence of the last netlist of the flow with the RTL
+step equivalence env EQUIV_WALL_S=1500 make equiv-final
 
 echo
 for name in "${failures[@]}"; do

@@ -16,8 +16,6 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 
 read_db $::env(REPORT_ODB)
-read_sdc $::env(REPORT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -43,11 +41,18 @@ dict for {net_name count} $net_pins {
     }
 }
 
+# Port budgets count from the mean clock arrival at the registers, which
+# the SDC's helper measures only once it knows that the tree is built.
 if {2 * $tree_driven > [llength $register_clock_pins]} {
     set clock_state propagated
-    set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
 } else {
     set clock_state ideal
+}
+read_sdc $::env(REPORT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$clock_state eq "propagated"} {
+    set_propagated_clock [all_clocks]
 }
 
 # ----------------------------------------------------------------------------
