@@ -8,7 +8,7 @@
 #   early, check-floorplan         early sign-off and floorplan check on the placed DEF
 #   route-drc, route-slack         router violations and extracted slacks of the routed block
 #   gray-report, clock-report      Gray pointer buses and clock trees
-#   xprop                          four-state reset check
+#   xprop, scan-shift              four-state reset check and scan shift through every chain
 #   equiv, equiv-final             equivalence of the synthesized and the routed netlist with the RTL
 #   picture                        pictures of the placed and the routed block
 #   signoff                        the whole sign-off and the checks above
@@ -413,6 +413,48 @@ test-route-check:
 	@echo "the route checks fail on bad input as they should"
 
 # ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+.PHONY: scan-shift test-scan-shift
+
+# The routed netlist by default; SCAN_ODB may name an earlier database.
+SCAN_ODB        ?= $(RESULTS)/6_final.odb
+SCAN_DIR        ?= $(BUILD)/scan_shift
+SCAN_NETLIST     = $(SCAN_DIR)/$(DESIGN_NAME).v
+SCAN_STITCH_LOG ?= $(BUILD)/logs/asap7/$(DESIGN_NAME)/base/3_3_place_gp.log
+SCAN_BROKEN      = $(SCAN_DIR)/broken
+SCAN_MODELS      = $(SCAN_BROKEN)/cells.v $(wildcard tb/models/*.sv)
+SCAN_RUN         = PLATFORM_DIR=$(PLATFORM_DIR) CELL_VT='$(CELL_VT)' scripts/scan_shift.sh
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_6_place_repair_timing.odb ;
+$(RESULTS)/6_final.odb: $(RESULTS)/6_1_fill.odb ;
+
+$(SCAN_NETLIST): $(SCAN_ODB)
+	@mkdir -p $(@D)
+	ODB_FILE=$(SCAN_ODB) VERILOG_FILE=$@ $(LAYOUT_RUN) $(FLOW_HOME)/scripts/write_verilog.tcl > $(SCAN_DIR)/write_verilog.log 2>&1
+
+scan-shift: $(SCAN_NETLIST)
+	$(SCAN_RUN) --build $(SCAN_DIR)/intact $(if $(SCAN_STITCH_LOG),--report $(SCAN_STITCH_LOG)) $(SCAN_NETLIST)
+
+# The middle flop of chain 9 takes its scan input from chain 10. The chains
+# of the intact netlist stay the expectation, so chain 9 must fail both the
+# trace and the shift while the other 31 still shift.
+test-scan-shift: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_BROKEN)
+	python3 scripts/scan_cells.py $(SCAN_NETLIST) $(SCAN_BROKEN)/cells.v --platform $(PLATFORM_DIR) --vt $(CELL_VT)
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --models $(SCAN_MODELS) --chains $(SCAN_BROKEN)/intact.txt \
+	  > $(SCAN_BROKEN)/intact.log
+	python3 scripts/scan_break.py $(SCAN_NETLIST) $(SCAN_BROKEN)/$(DESIGN_NAME).v --models $(SCAN_MODELS) --chain 9 --source 10
+	! $(SCAN_RUN) --build $(SCAN_BROKEN) --expect $(SCAN_BROKEN)/intact.txt $(SCAN_BROKEN)/$(DESIGN_NAME).v \
+	  > $(SCAN_BROKEN)/scan_shift.log 2>&1
+	@grep -E "^FAIL|SCAN SHIFT" $(SCAN_BROKEN)/scan_shift.log
+	grep -q "^FAIL chain 9 does not trace back to scan_in\[9\]" $(SCAN_BROKEN)/scan_shift.log
+	grep -q "^FAIL chain  9 .* bits differ" $(SCAN_BROKEN)/scan_shift.log
+	test $$(grep -c "^PASS chain *[0-9]" $(SCAN_BROKEN)/scan_shift.log) -eq 31
+	@echo "the broken scan chain fails as it should"
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -424,7 +466,7 @@ test-route-check:
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j 4 --out $(BUILD)/signoff_full || status=1; \
-	for check in route-drc route-slack gray-report clock-report xprop; do \
+	for check in route-drc route-slack gray-report clock-report xprop scan-shift; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
