@@ -152,10 +152,20 @@ CTS_SCRIPTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl $(CONSTRAINTS)
 $(eval $(call layout_stage,4_1_cts,3_6_place_repair_timing,$(CTS_SCRIPTS),do-4_cts))
 $(eval $(call layout_stage,5_1_grt,4_1_cts))
 $(eval $(call layout_stage,5_2_route,5_1_grt))
-$(eval $(call layout_stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
-$(eval $(call layout_stage,6_1_fill,5_3_fillcell,flow/scripts/final_report_pre.tcl,do-6_1_fill.sdc do-6_final.sdc do-6_report))
+$(eval $(call layout_stage,5_3_fillcell,5_2_route,,do-5_route.sdc))
 
-route: $(RESULTS)/5_3_fillcell.odb
+# Hold repair on the routed database, which then stands as 5_route.odb for
+# the final stages.
+$(SUMS)/5_4_eco.sum: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_hold.tcl $(FLOW_SETTINGS) FORCE
+	$(refresh_sum)
+
+$(RESULTS)/5_4_eco.odb: $(SUMS)/5_4_eco.sum
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	cp $@ $(RESULTS)/5_route.odb
+
+$(eval $(call layout_stage,6_1_fill,5_4_eco,flow/scripts/final_report_pre.tcl,do-6_1_fill.sdc do-6_final.sdc do-6_report))
+
+route: $(RESULTS)/5_4_eco.odb
 
 # The GDS is merged by KLayout from the final DEF and the kit's cell views.
 $(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb
@@ -397,9 +407,12 @@ $(SLACK_DIR)/inputs.sum: $(REPORT_ODB) flow/scripts/report_load.tcl flow/scripts
 $(SLACK_DIR)/%.txt: $(SLACK_DIR)/inputs.sum
 	$(call report_session,slack_report.tcl)
 
-route-drc: $(RESULTS)/5_2_route.odb
+# The route of the ECO is the last one, and both must end clean.
+route-drc: $(RESULTS)/5_4_eco.odb
 	python3 scripts/check_route.py drc $(BUILD)/logs/asap7/$(DESIGN_NAME)/base/5_2_route.log \
 	  $(BUILD)/reports/asap7/$(DESIGN_NAME)/base/5_route_drc.rpt
+	python3 scripts/check_route.py drc $(BUILD)/logs/asap7/$(DESIGN_NAME)/base/5_4_eco.log \
+	  $(BUILD)/reports/asap7/$(DESIGN_NAME)/base/5_4_eco_drc.rpt
 
 route-slack: $(SLACK_SESSIONS)
 	python3 scripts/check_route.py slack $(SLACK_SESSIONS)

@@ -81,6 +81,17 @@ export CTS_SDC_FILE           = $(FLOW_DIR)/constraints/func.sdc
 export CTS_ARGS               = -apply_ndr none -no_gate_clones -buf_list {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The routed database gets a hold repair on its extracted wires. Both corners
+# share one session there, which reads hold worse than sessions of one
+# corner each (-34.4 against -6.3 ps on route-1), so the repair does more
+# than needed; the margin covers what is left between this extraction and
+# the sign-off's.
+export ECO_HOLD_MARGIN_PS = 5
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 

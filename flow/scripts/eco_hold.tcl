@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------------
+# eco_hold.tcl
+# Hold repair on the routed database with extracted wires
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The hold repair after the tree ran on estimated wires and left misses of
+# a few picoseconds at the fast corner. They are repaired here on the
+# extracted wires of the routed block, with a margin for the difference
+# between this extraction and the sign-off's.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -min
+report_tns -min
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+detailed_placement
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -min
+report_worst_slack -max
+report_tns -min
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
