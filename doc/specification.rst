@@ -535,3 +535,35 @@ final decision and page hand-over                  16
 total                                              7,214
 margin                                             158
 =================================================  =======
+
+8 Implementation and sign-off
+=============================
+
+The block is hardened flat, as one level with its 26 macros, so no timing
+across a hierarchy is needed: sign-off times the whole block at once.
+
+The flow places, builds the clock trees, routes on M2 to M7 and repairs
+hold on the routed database with extracted wires. Each clock tree starts at
+its clock mux. The SRAM clock pins are taken off before the tree is built
+and join a register leaf next to their macro afterwards, so that the
+macros share the latency of the registers around them. The trunk nets of
+the trees carry a rule of double width and spacing.
+
+The targets that the sign-off command does not measure are held by the
+block's own checks, listed below.
+
+=============================  ===============================================
+Check                          Target
+=============================  ===============================================
+Gray report                    each of the 8 pointer buses within 200 ps bit to
+                               bit and 600 ps to its first synchronizer, at the
+                               slow and fast corners
+clock report                   insertion delay 380 ps and skew 60 ps for every
+                               clock and mode, at both corners
+route checks                   no router violation; no negative extracted slack
+                               in either mode at either corner
+floorplan check                utilization, outline, macro orientation, pins,
+                               keep-outs, reserved M7 tracks, scan chains
+scan shift simulation          every chain passes a pattern at its length
+four-state reset check         no control output unknown after reset
+=============================  ===============================================

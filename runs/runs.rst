@@ -18,9 +18,14 @@ Run         Commit   Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC 
 synth-1     none     synthesis   -242 est.  n/a         n/a       n/a       n/a  235,835      runs/synth-1.rst
 place-1     7cfa704  placement   -188.1     -41,599     -6.2      n/a       n/a  188,296      runs/place-1.rst
 place-2     51166f3  placement   -34.1      -660.5      +2.0      n/a       n/a  176,509      runs/place-2.rst
+route-1     7bc63c2  GDS         +53.2      0           -207.9    390 *     0    177,097      runs/route-1.rst
 ==========  =======  ==========  =========  ==========  ========  ========  ===  ===========  ==========================
 
-The cells column is the synthesized count. synth-1 was made on RTL that
+The cells column is the synthesized count. From route-1 on, slacks are
+from extracted parasitics with propagated clocks; hold is the worst of both
+modes (func alone: -6.3 ps at the fast corner), and the overflow column
+counts gcell edges over the adjusted capacity of global routing, all of
+them with free tracks (*). synth-1 was made on RTL that
 came before the first commit and is not kept in the history. The place-1
 row is the build of commit 7cfa704 (RTL of acf4803, flow of e4de4bc); its
 record also compares the adder-cell and scan-resizing settings on earlier
