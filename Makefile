@@ -156,11 +156,12 @@ $(eval $(call layout_stage,5_3_fillcell,5_2_route,,do-5_route.sdc))
 
 # Hold repair on the routed database, which then stands as 5_route.odb for
 # the final stages.
-$(SUMS)/5_4_eco.sum: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_hold.tcl $(FLOW_SETTINGS) FORCE
+$(SUMS)/5_4_eco.sum: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_hold.tcl $(CONSTRAINTS) $(FLOW_SETTINGS) FORCE
 	$(refresh_sum)
 
 $(RESULTS)/5_4_eco.odb: $(SUMS)/5_4_eco.sum
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	echo "source $(abspath flow/constraints/func.sdc)" > $(RESULTS)/5_4_eco_func.sdc
+	$(ORFS) run CORNERS=fast RUN_SCRIPT=$(abspath flow/scripts/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null
 	cp $@ $(RESULTS)/5_route.odb
 
 $(eval $(call layout_stage,6_1_fill,5_4_eco,flow/scripts/final_report_pre.tcl,do-6_1_fill.sdc do-6_final.sdc do-6_report))

@@ -84,11 +84,9 @@ export CTS_ARGS               = -apply_ndr none -no_gate_clones -buf_list {BUFx2
 # ECO
 # ----------------------------------------------------------------------------
 
-# The routed database gets a hold repair on its extracted wires. Both corners
-# share one session there, which reads hold worse than sessions of one
-# corner each (-34.4 against -6.3 ps on route-1), so the repair does more
-# than needed; the margin covers what is left between this extraction and
-# the sign-off's.
+# The routed database gets a hold repair on its extracted wires at the fast
+# corner, in a session of that corner alone. The margin covers what is left
+# between this extraction and the sign-off's.
 export ECO_HOLD_MARGIN_PS = 5
 
 # ----------------------------------------------------------------------------

@@ -3,8 +3,13 @@
 # Hold repair on the routed database with extracted wires
 # ----------------------------------------------------------------------------
 
+# The session holds the fast corner alone, because with both corners loaded
+# the hold figures mix their clock latencies and hide the fast misses. The
+# functional SDC is read afresh, since the flow's written one names the
+# slow libraries, and the tree counts as built for its port budgets.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+set ::clock_tree_built 1
+load_design 5_3_fillcell.odb 5_4_eco_func.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -12,7 +17,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # a few picoseconds at the fast corner. They are repaired here on the
 # extracted wires of the routed block, with a margin for the difference
 # between this extraction and the sign-off's.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_worst_slack -min
 report_tns -min
 
@@ -26,7 +31,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 check_placement
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_worst_slack -min
 report_worst_slack -max
 report_tns -min

@@ -104,6 +104,11 @@ dict for {chain entry} $chains {
                 odb::dbInst_destroy [$iterm getInst]
             }
             odb::dbNet_destroy $tie_net
+        } else {
+            # Synthesis shares the port's tie with constant pins elsewhere.
+            # The net keeps them but loses the port's name, which netlists
+            # would otherwise give to a constant that is no longer the port.
+            $tie_net rename "scan_tie_low_$chain"
         }
     }
     puts [format "scan chain %2d  %-5s  %5d flops" $chain $domain [llength $run]]
