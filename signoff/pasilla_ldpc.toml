@@ -67,3 +67,47 @@ output_ns = [0.0, 1.0]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reg_req"]
+to     = ["u_reg_port.u_request_sync.first_stage"]
+reason = "the register port's four-phase request, through two flops into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane_rx_*.write_gray", "u_lane_rx_*.read_gray", "u_lane_rx_*.overflow_lane"]
+reason = "Gray write and read pointers of the elastic buffers and the level of the lane overflow flag, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.release_stage"]
+reason = "asynchronous assertion, release through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["lane*_rst_n"]
+to     = ["u_lane_reset_sync_*.release_stage"]
+reason = "asynchronous assertion, release through each lane's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.reset_out", "u_lane_reset_sync_*.reset_out"]
+reason = "a domain's synchronized reset reaches the other side of each elastic buffer through that side's own two-flop chain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_addr", "reg_wdata", "reg_write"]
+to     = ["u_reg_port.address", "u_reg_port.write_data", "u_reg_port.write"]
+reason = "bundled pins, held from 2 ns before the request; captured once the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_lane_rx_*.buffer"]
+to     = ["u_lane_rx_*.word_data", "u_lane_rx_*.word_sync"]
+reason = "elastic buffer words, read only behind the synchronized Gray write pointer"
