@@ -417,9 +417,10 @@ report_check scan-swap $plain "([llength $scan] scan flops, no plain flop left)"
 # Chains are followed from each scan_in port through SI and QN to scan_out.
 source [file dirname [info script]]/scan_domains.tcl
 
-# Buffers, hold buffers and inverters that repair may put into a chain
+# Buffers, hold buffers and inverters, clock inverters among them, that
+# repair may put into a chain
 proc chain_cell {inst} {
-    return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 # The flop whose SI a net reaches, through cells that repair put in
