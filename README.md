@@ -9,7 +9,7 @@ units and a defect locator, at 1.2 GHz. Hard decisions and a status word go
 to the buffer manager; a four-phase register port gives access to the
 configuration and counters. The block is flat and holds 26 SRAM macros.
 
-![placed block](doc/images/placed.png)
+![routed block](doc/images/routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports, registers and handshakes are in [doc/interface.rst](doc/interface.rst),
@@ -18,40 +18,54 @@ findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The block is placed at full size but not yet routed or signed off. The
-targets and the measured results are listed below, each with the commit
-and run that gave it.
+The block is routed at full size and streamed to GDS, and has had its
+first complete sign-off run. It is not signed off. The targets and the
+measured results are listed below, each with the commit and run that gave
+it; runs are recorded in [runs/](runs/runs.rst).
 
 | Target | Goal | Result | Commit, run |
 |---|---|---|---|
-| Testbench | every run passes | 8 of 8 runs pass (30 s of CPU) | 3edab8a, `scripts/bench.sh` |
-| Sector throughput | at most 7,372 cycles | 6,939 aligned, 7,157 half-offset | 1634d6d, `signoff --only bench` and `scripts/bench.sh` |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30 (open); control passes | 1634d6d, `signoff --only mutants` |
-| Cell count | about 85,000 planned, about 110,000 sign-off ceiling | 188,296 cells, 73,735 flops (open) | f7843b5, place-1 |
+| Testbench | every run passes | 11 of 11 runs pass (28 s of CPU) | c6ff34a, `scripts/bench.sh` |
+| Sector throughput | at most 7,372 cycles | 6,939 aligned, 7,157 half-offset | 81a267b, `signoff --only bench` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 81a267b, `signoff --only mutants` |
+| Coverage | 90% of lines and branches | 98.6% lines, 97.1% branches | 36c1c10, `signoff --only coverage` |
+| Cell count | about 85,000 planned, about 110,000 sign-off ceiling | 176,509 cells, 74,456 flops (open); planned size corrected to about 177,000 | 51166f3, place-2 |
 | CNU count | 32 to 128, throughput met | 96 | all |
-| Setup after placement, slow corner | -42 ps or better (5% of 833 ps) | -188.1 ps, TNS -41,599 ps (open) | f7843b5, place-1 |
-| Setup after placement, fast corner | positive | +115.0 ps | f7843b5, place-1 |
-| Starting utilization | 58% | 57.96% (63.5% after placement) | f7843b5, place-1 |
-| Outline | 2:3, west edge long | core 301.7 x 452.8 um | f7843b5, place-1 |
-| SLVT share | 35% or less | 0% (RVT and LVT only) | f7843b5, place-1 |
-| Reserved M7 tracks | empty | empty, grid and pins kept off (placement) | f7843b5, floorplan check |
-| Floorplan and scan targets | all checks pass | 17 of 17; 32 chains, 4 lane and 28 core | f7843b5, `make check-floorplan` |
-| Early sign-off on the placed DEF | PARTIAL, nothing failed | PARTIAL: lock, taps, exceptions, constrained, sdc 27 of 27 | f7843b5, `make early` |
-| Equivalence of netlist and RTL | proved | inconclusive (open) | 3edab8a, `make equiv` |
+| Setup after placement, slow corner | -42 ps or better (5% of 833 ps) | -34.1 ps, TNS -660.5 ps | 51166f3, place-2 |
+| Setup after placement, fast corner | positive | +151.5 ps | 51166f3, place-2 |
+| Starting utilization | 58% | 57.99% (65.0% after routing and the ECO) | 51166f3, place-2; a84a70d, route-2 |
+| Outline | 2:3, west edge long | core 300.4 x 450.6 um | 51166f3, place-2 |
+| Router violations | none | 0, route and ECO | a84a70d, route-2 |
+| Setup, routed, extracted | positive in both modes | func +51.1 ps slow; shift +394.6 ps | a84a70d, route-2 |
+| Hold, routed, extracted | positive in both modes | func +6.0 ps fast after the hold ECO; shift -207.8 ps slow (open) | a84a70d, route-2 |
+| Clock insertion delay | 380 ps or less | core_clk 473.2 ps (open), rclk 177.5 ps, scan_clk 638.7 ps (open) | 7bc63c2, route-1 |
+| Clock skew | 60 ps or less | core_clk 73.4 ps (open), rclk 11.9 ps, scan_clk 158.2 ps (open) | 7bc63c2, route-1 |
+| Gray buses | spread 200 ps, arrival 600 ps, both corners | worst spread 148.2 ps, worst bit 171.6 ps | a84a70d, route-2 |
+| SLVT share | 35% or less | 0% (RVT and LVT only) | all |
+| Reserved M7 tracks | empty | empty (65,167 M7 shapes, none on a reserved track) | 7bc63c2, route-1 |
+| Floorplan and scan targets | all checks pass | 17 of 17 on the placed and the routed DEF; 32 chains | 7bc63c2, route-1 |
+| Scan shift through every chain | every chain shifts | 32 of 32 on the placed netlist of an earlier build; route-1's netlist not yet run | 6976fc5, `make scan-shift` |
+| Four-state reset check | no control output unknown | passes on RTL and synthesized netlist | 36c1c10, CI |
+| Early sign-off on the placed DEF | PARTIAL, nothing failed | PARTIAL: lock, placement, exceptions, constrained, sdc pass | 36c1c10, CI |
+| Equivalence with the RTL | proved | synthesized netlist proved (36c1c10, CI; f0445b9, `make equiv`), placed netlist proved (e923b4b, `make equiv-layout`); routed netlist: see route-1 | as listed |
+| Whole sign-off | SIGNOFF PASS | first run on route-1: 16 checks pass; structure, crossings, equiv, electrical, slack, rtl and ir fail; DRC and mutants had not ended (open) | 7bc63c2, signoff-1 |
 
 Closed: the specification, interface and review documents; the reference
-model with the code design and vectors; the full RTL with 96 CNUs and all 26
-macros; the testbench; constraints by mode; synthesis and placement at full
-size on the designed floorplan.
+model with the code design and vectors; the full RTL with 96 CNUs and all
+26 macros; the testbench with its mutant and coverage bars; constraints by
+mode; synthesis, placement within 5% of the period at the slow corner, the
+clock tree, routing without violations, the hold ECO on the routed
+database and the GDS at full size; the
+Gray bus, clock, route, floorplan, scan shift and four-state checks; the
+equivalence proofs.
 
-Open: placed timing misses the 5% target (high-fanout control registers in
-the decoder, the LLR store's macro address, the hard-decision extraction);
-the cell count is more than twice the requirements' estimate and above the
-sign-off machine's ceiling of about 110,000 cells, set mainly by the Q delay
-lines and detectors that the throughput needs (runs/synth-1.rst); six
-mutant survivors want better tests; equivalence is not yet proved; clock
-trees, routing and the full sign-off are not run. The open items are listed
-in signoff/pending.
+Open: the cell count is about twice the requirements' estimate and above
+the sign-off machine's ceiling of about 110,000 cells, set by the Q delay
+lines and the detectors that the throughput needs; the core_clk tree is
+about 90 ps too deep and scan_clk has no balanced branch to the lane clock
+muxes, which also causes the shift-mode hold misses; the sign-off's own
+misses are listed in runs/signoff-1.rst. Every open item stands in
+signoff/pending. RTL freeze is not declared yet.
 
 ## Layout of the repository
 
@@ -81,8 +95,12 @@ The test command is
 
     make ci
 
-It runs the lock, design and testbench checks of the sign-off, the model's
-own tests and the unit tests, synthesis and placement at full size,
-`signoff run --early` on the placed DEF, the floorplan and scan check, and
-the equivalence of the netlist with the RTL. `make` targets for single
-steps are listed at the top of the Makefile.
+It runs the sign-off's lock, design, bench, mutants and coverage checks,
+the model's own tests and the unit tests, the flow at full size through
+GDS, `signoff run --early` on the placed DEF, the floorplan and scan
+check, the four-state reset check, the route, Gray and clock checks on
+the routed layout, each own check on a bad input, and the equivalence of
+the routed netlist with the RTL. An own check that fails while
+signoff/pending lists it counts as open. `make signoff` runs the whole
+sign-off and the own checks, with the scan shift simulation, outside CI.
+The main targets are listed at the top of the Makefile.
