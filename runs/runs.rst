@@ -20,16 +20,17 @@ place-1     7cfa704  placement   -188.1     -41,599     -6.2      n/a       n/a 
 place-2     51166f3  placement   -34.1      -660.5      +2.0      n/a       n/a  176,509      runs/place-2.rst
 route-1     7bc63c2  GDS         +53.2      0           -207.9    390 *     0    177,097      runs/route-1.rst
 route-2     a84a70d  GDS, ECO    +51.1      0           -207.8    390 *     0    177,097      runs/route-2.rst
-signoff-1   7bc63c2  sign-off    +293.6 **  n/a         -192.4    n/a       ***  177,097      runs/signoff-1.rst
+signoff-1   7bc63c2  sign-off    > 0 **     n/a         -192.4    n/a       ***  177,097      runs/signoff-1.rst
 ==========  =======  ==========  =========  ==========  ========  ========  ===  ===========  ==========================
 
 The cells column is the synthesized count. From route-1 on, slacks are
 from extracted parasitics with propagated clocks; hold is the worst of both
 modes (func alone: -6.3 ps at the fast corner in route-1, +6.0 ps in route-2), and the overflow column
 counts gcell edges over the adjusted capacity of global routing, all of
-them with free tracks (*). The signoff-1 row gives the first path of the
-sign-off's setup and hold reports (**, on route-1's layout), and its DRC had
-not ended when the record was written (***). synth-1 was made on RTL that
+them with free tracks (*). The signoff-1 row gives what the
+sign-off's setup reports showed in both modes at every corner (**, on
+route-1's layout) and the first path of its hold reports; its DRC had not
+ended when the record was written (***). synth-1 was made on RTL that
 came before the first commit and is not kept in the history. The place-1
 row is the build of commit 7cfa704 (RTL of acf4803, flow of e4de4bc); its
 record also compares the adder-cell and scan-resizing settings on earlier
