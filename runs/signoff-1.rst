@@ -22,9 +22,10 @@ beside it, so lock reported N/A; CI checks the lock on every landing.
 =========
 
 The checks below had reported after 2 hours 35 minutes, in the order of
-their ending. DRC (241 of 286 windows done), mutants, routing, goals,
-faults and record had not ended when this record was written, so the run
-has no verdict and runs/signoff.csv was not written.
+their ending. The run was then stopped, after 2 hours 37 minutes and with
+DRC at 244 of 286 windows, to leave the machine to a CI run of the
+landing. DRC, mutants, routing, goals, faults and record did not end, so
+the run has no verdict and runs/signoff.csv was not written.
 
 ===========  ======  =====  ==================================================
 Check        Result  Items  Finding
@@ -86,5 +87,5 @@ The setup slack was positive in both modes at all three corners.
 =============
 
 This run judged route-1, not route-2. DRC, mutants, routing and the record
-of figures had not ended; a complete run on the current layout is the next
-step.
+of figures did not end; a complete run on the current layout, which at
+four cores takes more than three hours at this size, is the next step.

@@ -48,7 +48,7 @@ it; runs are recorded in [runs/](runs/runs.rst).
 | Four-state reset check | no control output unknown | passes on RTL and synthesized netlist | 36c1c10, CI |
 | Early sign-off on the placed DEF | PARTIAL, nothing failed | PARTIAL: lock, placement, exceptions, constrained, sdc pass | 36c1c10, CI |
 | Equivalence with the RTL | proved | synthesized netlist proved (36c1c10, CI; f0445b9, `make equiv`), placed netlist proved (e923b4b, `make equiv-layout`); routed netlist: see route-1 | as listed |
-| Whole sign-off | SIGNOFF PASS | first run on route-1: 16 checks pass; structure, crossings, equiv, electrical, slack, rtl and ir fail; DRC and mutants had not ended (open) | 7bc63c2, signoff-1 |
+| Whole sign-off | SIGNOFF PASS | first run on route-1, stopped after 2 h 37 min: 16 checks pass; structure, crossings, equiv, electrical, slack, rtl and ir fail; DRC and mutants did not end (open) | 7bc63c2, signoff-1 |
 
 Closed: the specification, interface and review documents; the reference
 model with the code design and vectors; the full RTL with 96 CNUs and all
