@@ -86,7 +86,8 @@ signoff/pending. RTL freeze is not declared yet.
 The project needs the installed `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts with its ASAP7
-platform in `$FLOW_HOME`, OpenROAD, Yosys, Verilator and Python 3 with
+platform in `$FLOW_HOME`, OpenROAD, Yosys, Verilator, KLayout (the GDS
+merge), ImageMagick (the documents' copy of the pictures) and Python 3 with
 NumPy and pytest.
 
 ## Test
