@@ -104,4 +104,6 @@ the routed layout, each own check on a bad input, and the equivalence of
 the routed netlist with the RTL. An own check that fails while
 signoff/pending lists it counts as open. `make signoff` runs the whole
 sign-off and the own checks, with the scan shift simulation, outside CI.
-The main targets are listed at the top of the Makefile.
+The main targets are listed at the top of the Makefile. On a clean clone of
+commit b50bd5e the CI run took 38 minutes: 26 steps passed and 2 were
+open and listed (route-slack and clock-report).
