@@ -28,18 +28,24 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 
 # M6 and M8 both run east to west, so they meet through single-track M7
-# straps. Each strap lies on the free track just east of a reserved one, and
-# the pitch is a whole number of reserved periods, so that no strap or via
-# touches a reserved track.
+# straps. Each strap's centre lies midway between two reserved tracks, 64 nm
+# clear of both obstructions; pdngen's offset gives a strap's centre, and a
+# strap nearer a reserved track than the layer's spacing is dropped without a
+# message. The pitch is a whole number of reserved periods, so that no strap
+# or via touches a reserved track. With only a single strap column left, the
+# first sign-off read 154% of drop; 28 periods (5.4 um) and an M8 pitch of
+# 5.4 um keep each M7 strap within 2.7 um of an M8 strap, since the thin M7
+# straps carry the current down from M8.
 set block [ord::get_db_block]
 set core_left [expr {double([[$block getCoreArea] xMin]) / [$block getDbUnitsPerMicron]}]
 set period $::env(RESERVED_PITCH_UM)
 set first_reserved [expr {$::env(RESERVED_FIRST_UM) + ceil(($core_left - $::env(RESERVED_FIRST_UM)) / $period) * $period}]
 set m7_width 0.032
-set m7_offset [expr {$first_reserved + $period / 3 - $m7_width / 2 - $core_left}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$period - $m7_width}] -pitch [expr {56 * $period}] -offset $m7_offset
+set m7_offset [expr {$first_reserved + $period / 2 - $core_left}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$period - $m7_width}] -pitch [expr {28 * $period}] -offset $m7_offset
 
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+# M8 and M9 carry no signal (routing ends on M7).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4  -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 
 # Cut pitches keep the via arrays inside the deck's spacing of V6, V7 and V8.
