@@ -41,6 +41,27 @@ name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# SRAM power as the requirements assume it, for each instance
+[power]
+macro_mw.fakeram7_256x256 = 5.0
+macro_mw.fakeram_256x128  = 3.5
+macro_mw.fakeram7_256x32  = 1.0
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+          "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]",
+          "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register field lies above bit 18 (the register map), so writes ignore reg_wdata[31:19]"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
