@@ -506,9 +506,11 @@ east pins.
 
 Signals route on M1 to M7. Every third M7 track (pitch 192 nm, starting from
 the third track of the grid) is reserved for the host bus and stays empty,
-power vias included. The power grid uses M1 and M2 rails, M5 and M6 straps,
-and M8 and M9 straps, with the block's supply pins on M9. The SRAM power
-pins are M4 stripes, reached by M5 straps over each macro.
+power vias included. The power grid uses M1 and M2 rails, M5 and M6 straps at
+5.4 um, single-track M7 straps midway between two reserved tracks every
+5.376 um, M8 straps at 5.4 um and M9 straps at 21.6 um, with the block's
+supply pins on M9. M8 and M9 carry no signal. The SRAM power pins are M4
+stripes, reached by M5 straps over each macro.
 
 6 Verification
 ==============
