@@ -147,7 +147,8 @@ $(PLACED_DEF): $(RESULTS)/3_6_place_repair_timing.odb
 	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$@ $(LAYOUT_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/write_def.log 2>&1
 
 # Clock tree, routing, fill and the final database
-CTS_SCRIPTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl $(CONSTRAINTS)
+CTS_SCRIPTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/scan_clock_branch.tcl \
+	flow/constraints/flow.sdc $(CONSTRAINTS)
 
 $(eval $(call layout_stage,4_1_cts,3_6_place_repair_timing,$(CTS_SCRIPTS),do-4_cts))
 $(eval $(call layout_stage,5_1_grt,4_1_cts))
@@ -156,7 +157,7 @@ $(eval $(call layout_stage,5_3_fillcell,5_2_route,,do-5_route.sdc))
 
 # Hold repair on the routed database, which then stands as 5_route.odb for
 # the final stages.
-$(SUMS)/5_4_eco.sum: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_hold.tcl $(CONSTRAINTS) $(FLOW_SETTINGS) FORCE
+$(SUMS)/5_4_eco.sum: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_hold.tcl flow/constraints/flow.sdc $(CONSTRAINTS) $(FLOW_SETTINGS) FORCE
 	$(refresh_sum)
 
 $(RESULTS)/5_4_eco.odb: $(SUMS)/5_4_eco.sum

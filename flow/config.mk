@@ -17,6 +17,9 @@ export NUM_CORES       = $(THREADS)
 # ----------------------------------------------------------------------------
 
 export SDC_FILE        = $(FLOW_DIR)/constraints/func.sdc
+
+# Both modes at once for the repairs after the clock tree
+export FLOW_SDC_FILE   = $(FLOW_DIR)/constraints/flow.sdc
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
@@ -72,13 +75,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # The SRAM clock pins leave the tree before it is built and join a register
 # leaf after it, and the trunk nets get a rule of double width and spacing.
-# Copies of the clock muxes are barred, because their scan inputs would hang
-# on the unbuffered scan_clk net. Without -max_skew the repair keeps the tree.
+# The clock muxes stay beside their pins. The tree builder's own options
+# are set with the layout tool in tools/tools.mk.
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SDC_FILE           = $(FLOW_DIR)/constraints/func.sdc
-export CTS_ARGS               = -apply_ndr none -no_gate_clones -buf_list {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
 # ECO

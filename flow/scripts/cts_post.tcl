@@ -135,6 +135,16 @@ puts "Trunk nets on the wide rule: $trunk_nets"
 set ::clock_tree_built 1
 source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# scan_clk branch
+source $::env(FLOW_SCRIPTS)/scan_clock_branch.tcl
+
+# Constraints of both modes
+
+# The repairs from here on, and the stages after this one, time shift mode
+# beside the functional one.
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Timing repair

@@ -21,5 +21,15 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"
 
+# Clock muxes
+
+# The builder moves a root mux towards the middle of its sinks, and scan_clk
+# then needs a long wire of its own to follow it. Each mux stays beside the
+# pins of its clocks, so that both clocks enter the same tree at one point.
+foreach name {u_core_clock_mux.u_cell u_lane_clock_mux_0.u_cell u_lane_clock_mux_1.u_cell
+              u_lane_clock_mux_2.u_cell u_lane_clock_mux_3.u_cell} {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
 # Trunk rule
 create_ndr -name clock_trunk -width *2 -spacing *2

@@ -6,10 +6,13 @@
 # The session holds the fast corner alone, because with both corners loaded
 # the hold figures mix their clock latencies and hide the fast misses. The
 # functional SDC is read afresh, since the flow's written one names the
-# slow libraries, and the tree counts as built for its port budgets.
+# slow libraries, and the tree counts as built for its port budgets. The
+# flow's SDC then frees test_mode and scan_en, so that shift-mode hold is
+# repaired too.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design 5_3_fillcell.odb 5_4_eco_func.sdc
+source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
