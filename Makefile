@@ -148,7 +148,7 @@ $(PLACED_DEF): $(RESULTS)/3_6_place_repair_timing.odb
 
 # Clock tree, routing, fill and the final database
 CTS_SCRIPTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/scan_clock_branch.tcl \
-	flow/constraints/flow.sdc $(CONSTRAINTS)
+	flow/scripts/port_buffers.tcl flow/constraints/flow.sdc $(CONSTRAINTS)
 
 $(eval $(call layout_stage,4_1_cts,3_6_place_repair_timing,$(CTS_SCRIPTS),do-4_cts))
 $(eval $(call layout_stage,5_1_grt,4_1_cts))
@@ -162,7 +162,7 @@ $(SUMS)/5_4_eco.sum: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_hold.tcl flow/
 
 $(RESULTS)/5_4_eco.odb: $(SUMS)/5_4_eco.sum
 	echo "source $(abspath flow/constraints/func.sdc)" > $(RESULTS)/5_4_eco_func.sdc
-	$(ORFS) run CORNERS=fast RUN_SCRIPT=$(abspath flow/scripts/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null
 	cp $@ $(RESULTS)/5_route.odb
 
 $(eval $(call layout_stage,6_1_fill,5_4_eco,flow/scripts/final_report_pre.tcl,do-6_1_fill.sdc do-6_final.sdc do-6_report))

@@ -86,9 +86,9 @@ export CTS_SDC_FILE           = $(FLOW_DIR)/constraints/func.sdc
 # ECO
 # ----------------------------------------------------------------------------
 
-# The routed database gets a hold repair on its extracted wires at the fast
-# corner, in a session of that corner alone. The margin covers what is left
-# between this extraction and the sign-off's.
+# The routed database gets a hold repair on its extracted wires, with both
+# corners loaded. The margin covers what is left between this extraction
+# and the sign-off's.
 export ECO_HOLD_MARGIN_PS = 5
 
 # ----------------------------------------------------------------------------

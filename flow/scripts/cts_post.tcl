@@ -149,6 +149,9 @@ estimate_parasitics -placement
 
 # Timing repair
 repair_timing_helper
+
+# Port buffers
+source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -3,12 +3,12 @@
 # Hold repair on the routed database with extracted wires
 # ----------------------------------------------------------------------------
 
-# The session holds the fast corner alone, because with both corners loaded
-# the hold figures mix their clock latencies and hide the fast misses. The
-# functional SDC is read afresh, since the flow's written one names the
-# slow libraries, and the tree counts as built for its port budgets. The
-# flow's SDC then frees test_mode and scan_en, so that shift-mode hold is
-# repaired too.
+# The session holds both corners, so that the hold buffers added for the
+# fast corner leave setup at the slow corner intact; with the fast corner
+# alone they took the bm_ready paths to -25 ps of setup. The functional SDC
+# is read afresh, since the flow's written one names the slow libraries,
+# and the tree counts as built for its port budgets. The flow's SDC then
+# frees test_mode and scan_en, so that shift-mode hold is repaired too.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design 5_3_fillcell.odb 5_4_eco_func.sdc
