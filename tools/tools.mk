@@ -25,10 +25,11 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; openroad -version
 # barred, because a mux copy's scan input would hang on the unbuffered
 # scan_clk net. Without -max_skew the repair keeps the tree. A leaf slew of
 # 60 ps at the slow corner, against the libraries' own aim of 36 ps, gives
-# fewer and larger leaves and takes a level off the tree.
-CTS_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
-              BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
-              BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# fewer and larger leaves and takes a level off the tree. The tree is built
+# of SLVT buffers, about 15% faster than LVT at the slow corner.
+CTS_BUFFERS = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
+              BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+              BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_ARGS = -apply_ndr none -no_gate_clones -max_slew 60 -buf_list {$(CTS_BUFFERS)}
 
 # ----------------------------------------------------------------------------
