@@ -199,7 +199,7 @@ picture: $(PICTURE) $(PICTURE:.png=.small.png) $(ROUTED_PICTURE) $(ROUTED_PICTUR
 
 
 $(ROUTED_PICTURE): $(RESULTS)/6_1_fill.odb flow/scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) CELL_VT='$(CELL_VT)' MACRO_NAMES='$(MACRO_NAMES)' \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) CELL_VT='$(LAYOUT_VT)' MACRO_NAMES='$(MACRO_NAMES)' \
 	DEF_FILE=$(abspath $(RESULTS)/6_final.def) PICTURE=$(abspath $@) $(VIEW_EXE) -no_init -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/picture_routed.log 2>&1
 	@echo $@
 
@@ -211,11 +211,11 @@ $(PICTURE:.png=.small.png): $(PICTURE)
 	convert $< -resize 400x -colors 64 PNG8:$@
 
 $(PICTURE): $(PLACED_DEF) flow/scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) CELL_VT='$(CELL_VT)' MACRO_NAMES='$(MACRO_NAMES)' \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) CELL_VT='$(LAYOUT_VT)' MACRO_NAMES='$(MACRO_NAMES)' \
 	DEF_FILE=$(abspath $(PLACED_DEF)) PICTURE=$(abspath $@) $(VIEW_EXE) -no_init -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/picture.log 2>&1
 	@echo $@
 
-CHECK_RUN = PLATFORM_DIR=$(PLATFORM_DIR) CELL_VT='$(CELL_VT)' MACRO_NAMES='$(MACRO_NAMES)' \
+CHECK_RUN = PLATFORM_DIR=$(PLATFORM_DIR) CELL_VT='$(LAYOUT_VT)' MACRO_NAMES='$(MACRO_NAMES)' \
 	FRONT_END_END_UM=$(FRONT_END_END_UM) LLR_STORE_END_UM=$(LLR_STORE_END_UM) \
 	MACRO_ROW_HALO_X_UM=$(MACRO_ROW_HALO_X_UM) MACRO_ROW_HALO_Y_UM=$(MACRO_ROW_HALO_Y_UM) ROW_MIN_WIDTH_UM=$(ROW_MIN_WIDTH_UM) \
 	RESERVED_LAYER=$(RESERVED_LAYER) RESERVED_FIRST_UM=$(RESERVED_FIRST_UM) RESERVED_PITCH_UM=$(RESERVED_PITCH_UM) \
@@ -248,7 +248,7 @@ FORCE:
 
 .PHONY: equiv equiv-layout equiv-final ci
 
-EQUIV_ENV = CELL_VT='$(CELL_VT)' MACRO_NAMES='$(MACRO_NAMES)' THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+EQUIV_ENV = CELL_VT='$(LAYOUT_VT)' MACRO_NAMES='$(MACRO_NAMES)' THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 equiv: $(NETLIST)
 	$(EQUIV_ENV) $(EQUIV_RUN) $(NETLIST) $(SYNTH_DIR)/stages $(BUILD)/equiv
@@ -440,7 +440,7 @@ SCAN_NETLIST     = $(SCAN_DIR)/$(DESIGN_NAME).v
 SCAN_STITCH_LOG ?= $(BUILD)/logs/asap7/$(DESIGN_NAME)/base/3_3_place_gp.log
 SCAN_BROKEN      = $(SCAN_DIR)/broken
 SCAN_MODELS      = $(SCAN_BROKEN)/cells.v $(wildcard tb/models/*.sv)
-SCAN_RUN         = PLATFORM_DIR=$(PLATFORM_DIR) CELL_VT='$(CELL_VT)' scripts/scan_shift.sh
+SCAN_RUN         = PLATFORM_DIR=$(PLATFORM_DIR) CELL_VT='$(LAYOUT_VT)' scripts/scan_shift.sh
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_6_place_repair_timing.odb ;
 $(RESULTS)/6_final.odb: $(RESULTS)/6_1_fill.odb ;
@@ -457,7 +457,7 @@ scan-shift: $(SCAN_NETLIST)
 # trace and the shift while the other 31 still shift.
 test-scan-shift: $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_BROKEN)
-	python3 scripts/scan_cells.py $(SCAN_NETLIST) $(SCAN_BROKEN)/cells.v --platform $(PLATFORM_DIR) --vt $(CELL_VT)
+	python3 scripts/scan_cells.py $(SCAN_NETLIST) $(SCAN_BROKEN)/cells.v --platform $(PLATFORM_DIR) --vt $(LAYOUT_VT)
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) --models $(SCAN_MODELS) --chains $(SCAN_BROKEN)/intact.txt \
 	  > $(SCAN_BROKEN)/intact.log
 	python3 scripts/scan_break.py $(SCAN_NETLIST) $(SCAN_BROKEN)/$(DESIGN_NAME).v --models $(SCAN_MODELS) --chain 9 --source 10

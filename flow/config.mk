@@ -9,7 +9,7 @@ include $(FLOW_DIR)/settings.mk
 export PLATFORM        = asap7
 export DESIGN_NAME
 export DESIGN_NICKNAME = $(DESIGN_NAME)
-export ASAP7_USE_VT    = $(CELL_VT)
+export ASAP7_USE_VT    = $(LAYOUT_VT)
 export NUM_CORES       = $(THREADS)
 
 # ----------------------------------------------------------------------------

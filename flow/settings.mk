@@ -10,8 +10,10 @@ THREADS         = 8
 # Cells
 # ----------------------------------------------------------------------------
 
-# The first threshold voltage gives flops, ties and clock buffers.
+# The first threshold voltage gives flops and ties. The layout also loads
+# SLVT, for the clock tree's buffers alone.
 CELL_VT         = RVT LVT
+LAYOUT_VT       = RVT LVT SLVT
 MACRO_NAMES     = fakeram7_256x256 fakeram7_256x32 fakeram_256x128
 
 # The platform's own list, and DFFHQx4, which has no scan twin. The full
@@ -20,7 +22,7 @@ MACRO_NAMES     = fakeram7_256x256 fakeram7_256x32 fakeram_256x128
 CELL_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* FAx1* HAxp5*
 
 # Once the swap has put the scan flops in, repair may size them.
-LAYOUT_DONT_USE = $(filter-out SDF*,$(CELL_DONT_USE))
+LAYOUT_DONT_USE = $(filter-out SDF*,$(CELL_DONT_USE)) *_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # Outline

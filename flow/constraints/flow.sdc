@@ -55,3 +55,16 @@ set_input_delay  {*}$scan_outside -max 1000 [get_ports scan_in*]
 set_input_delay  {*}$scan_outside -min 0    [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 1000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0    [get_ports scan_out*]
+
+# ----------------------------------------------------------------------------
+# Functional ports in shift mode
+# ----------------------------------------------------------------------------
+
+# shift.sdc times the functional ports on scan_clk too. The same budgets,
+# added beside the functional ones, let the hold repair see those paths.
+set shift_inputs [get_ports {lane*_data* lane*_valid lane*_sync bm_ready}]
+set shift_outputs [get_ports {bm_data* bm_status* bm_valid}]
+set_input_delay  {*}$scan_outside -max 1000 -add_delay $shift_inputs
+set_input_delay  {*}$scan_outside -min 0    -add_delay $shift_inputs
+set_output_delay {*}$scan_outside -max 1000 -add_delay $shift_outputs
+set_output_delay {*}$scan_outside -min 0    -add_delay $shift_outputs

@@ -128,6 +128,9 @@ foreach net [$block getNets] {
 }
 puts "Trunk nets on the wide rule: $trunk_nets"
 
+# Repairs use no SLVT cell
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
 # Functional constraints
 
 # The flow has dropped SDC_FILE by now. Sourcing the constraints again puts

@@ -31,5 +31,17 @@ foreach name {u_core_clock_mux.u_cell u_lane_clock_mux_0.u_cell u_lane_clock_mux
     [$block findInst $name] setPlacementStatus FIRM
 }
 
+# SLVT clock buffers
+
+# The layout bars SLVT cells, and the tree builder applies that list after
+# this hook. The tree alone may use SLVT buffers, which are about 15% faster
+# than LVT at the slow corner, so the list here names every other SLVT cell.
+set slvt_barred {}
+foreach cell [get_lib_cells *_ASAP7_75t_SL] {
+    if {![string match BUF* [get_name $cell]]} { lappend slvt_barred [get_name $cell] }
+}
+unset_dont_use [get_lib_cells BUF*_ASAP7_75t_SL]
+set ::env(DONT_USE_CELLS) [concat [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) *_ASAP7_75t_SL] $slvt_barred]
+
 # Trunk rule
 create_ndr -name clock_trunk -width *2 -spacing *2
