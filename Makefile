@@ -215,11 +215,14 @@ $(PICTURE): $(PLACED_DEF) flow/scripts/picture.tcl
 	DEF_FILE=$(abspath $(PLACED_DEF)) PICTURE=$(abspath $@) $(VIEW_EXE) -no_init -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/picture.log 2>&1
 	@echo $@
 
+# At most 35% of the cells may be SLVT.
+SLVT_MAX_PCT = 35
+
 CHECK_RUN = PLATFORM_DIR=$(PLATFORM_DIR) CELL_VT='$(LAYOUT_VT)' MACRO_NAMES='$(MACRO_NAMES)' \
 	FRONT_END_END_UM=$(FRONT_END_END_UM) LLR_STORE_END_UM=$(LLR_STORE_END_UM) \
 	MACRO_ROW_HALO_X_UM=$(MACRO_ROW_HALO_X_UM) MACRO_ROW_HALO_Y_UM=$(MACRO_ROW_HALO_Y_UM) ROW_MIN_WIDTH_UM=$(ROW_MIN_WIDTH_UM) \
 	RESERVED_LAYER=$(RESERVED_LAYER) RESERVED_FIRST_UM=$(RESERVED_FIRST_UM) RESERVED_PITCH_UM=$(RESERVED_PITCH_UM) \
-	CORE_UTILIZATION_PCT=$(CORE_UTILIZATION_PCT) \
+	CORE_UTILIZATION_PCT=$(CORE_UTILIZATION_PCT) SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
 	$(VIEW_EXE) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl
 
 check-floorplan: $(PLACED_DEF)
@@ -235,6 +238,7 @@ test-check-floorplan:
 	grep -q "^FAIL pin-sides" $(BUILD)/tests/floorplan_bad.log
 	grep -q "^FAIL reserved-tracks" $(BUILD)/tests/floorplan_bad.log
 	grep -q "^FAIL scan-chains" $(BUILD)/tests/floorplan_bad.log
+	grep -q "^FAIL slvt-share" $(BUILD)/tests/floorplan_bad.log
 	@echo "the bad floorplan fails as it should"
 
 versions:

@@ -222,6 +222,26 @@ foreach row [$block getRows] {
 report_check rows $faults "(every row $::env(ROW_MIN_WIDTH_UM) um or wider, for its taps)"
 
 # ----------------------------------------------------------------------------
+# Threshold voltages
+# ----------------------------------------------------------------------------
+
+# Fill, taps and macros are not counted as cells.
+set counted 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    incr counted
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+set share [expr {$counted ? 100.0 * $slvt / $counted : 0.0}]
+set faults {}
+if {$share > $::env(SLVT_MAX_PCT)} {
+    lappend faults [format "%.2f%% SLVT" $share]
+}
+report_check slvt-share $faults [format "(%d of %d cells SLVT, %.2f%%, at most %s%%)" $slvt $counted $share $::env(SLVT_MAX_PCT)]
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 

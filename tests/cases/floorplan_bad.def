@@ -6,7 +6,7 @@
 # The faults are a macro turned R270 and out of its region, a row of 10 um,
 # a flop inside a macro's keep-out, bm_data[0] on the west edge, reg_ack on
 # M7 over a reserved track, a supply strap on a reserved track, and a scan
-# chain that ends on no scan_out.
+# chain that ends on no scan_out. Its one flop is SLVT, over the share.
 
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
@@ -22,7 +22,7 @@ ROW ROW_2 asap7sc7p5t 2160 149740 FS DO 1852 BY 1 STEP 54 0 ;
 COMPONENTS 3 ;
     - u_llr_store.g_llr_ram\[0\].u_sram.u_macro fakeram7_256x256 + FIXED ( 10000 10000 ) N ;
     - u_decoder.g_post_bank\[0\].g_post_macro\[0\].u_sram.u_macro fakeram_256x128 + FIXED ( 70000 20000 ) E ;
-    - u_output.valid_q SDFHx1_ASAP7_75t_R + PLACED ( 9800 12000 ) N ;
+    - u_output.valid_q SDFHx1_ASAP7_75t_SL + PLACED ( 9800 12000 ) N ;
 END COMPONENTS
 
 PINS 3 ;
