@@ -6,6 +6,7 @@
 # Main targets
 #   synth, place, route, final     flow stages, final ends with the GDS
 #   early, check-floorplan         early sign-off and floorplan check on the placed DEF
+#   check-floorplan-routed         floorplan check on the routed DEF
 #   route-drc, route-slack         router violations and extracted slacks of the routed block
 #   gray-report, clock-report      Gray pointer buses and clock trees
 #   xprop, scan-shift              four-state reset check and scan shift through every chain
@@ -38,7 +39,7 @@ SETTING_NAMES := $(shell sed -n 's/^\([A-Z_0-9]*\) *=.*/\1/p' flow/settings.mk)
 CONSTRAINTS   = flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/ports.sdc
 FLOW_SETTINGS = flow/config.mk flow/settings.mk tools/tools.mk
 
-.PHONY: synth place route final early picture check-floorplan test-check-floorplan versions FORCE
+.PHONY: synth place route final early picture check-floorplan check-floorplan-routed test-check-floorplan versions FORCE
 .DEFAULT_GOAL := place
 
 # ----------------------------------------------------------------------------
@@ -227,6 +228,10 @@ CHECK_RUN = PLATFORM_DIR=$(PLATFORM_DIR) CELL_VT='$(LAYOUT_VT)' MACRO_NAMES='$(M
 
 check-floorplan: $(PLACED_DEF)
 	DEF_FILE=$(PLACED_DEF) OUTLINE_FILE=$(OUTLINE) FLOW_CONFIG=flow/config.mk $(CHECK_RUN)
+
+# The same check on the routed layout's DEF, which the final stage writes.
+check-floorplan-routed: $(RESULTS)/6_final.gds
+	DEF_FILE=$(RESULTS)/6_final.def OUTLINE_FILE=$(OUTLINE) FLOW_CONFIG=flow/config.mk $(CHECK_RUN)
 
 # The bad floorplan must fail the check, on the faults that it was made with.
 test-check-floorplan:
@@ -485,7 +490,7 @@ test-scan-shift: $(SCAN_NETLIST)
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j 4 --out $(BUILD)/signoff_full || status=1; \
-	for check in route-drc route-slack gray-report clock-report xprop scan-shift; do \
+	for check in route-drc route-slack gray-report clock-report check-floorplan-routed xprop scan-shift; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

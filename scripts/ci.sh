@@ -64,6 +64,7 @@ step gray-report make gray-report
 step gray-report-fails make test-gray-report
 step clock-report make clock-report
 step clock-report-fails make test-clock-report
+step floorplan-check-routed make check-floorplan-routed
 
 # Equivalence of the last netlist of the flow with the RTL
 step equivalence env EQUIV_WALL_S=1500 make equiv-final
