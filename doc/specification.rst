@@ -31,6 +31,10 @@ The planned size is therefore corrected to about 177,000 cells. The Q
 delay lines of the 96 CNUs alone hold about 27,000 flops, which the
 throughput needs.
 
+The RTL is frozen as of commit 7bc63c2, the last commit that changed rtl/.
+The first complete sign-off runs called for no further RTL change. A later
+RTL change needs a reason from a report, a review or a failing test.
+
 The ports, registers, handshakes and status codes are specified in the
 interface document (Pasilla-LDPC interface, all sections). The signals
 between units are listed in the unit interface document (Pasilla-LDPC unit
@@ -476,10 +480,11 @@ Reserved M7 tracks carry no pin.
 ===========
 
 The outline is 2 wide by 3 high, with the long west edge facing the lanes.
-The core is sized for 58% utilization from the measured cell area. With
-45,183 um2 of macros and 33,313 um2 of cells it is 300.4 um by 450.6 um,
-against the plan's first estimate of 295 um by 442 um. It is frozen with
-the RTL.
+The core is sized for 58% utilization from the measured cell area. The
+frozen netlist holds 33,391 um2 of cells and 45,183 um2 of macros, so the
+core is 300.564 um by 450.900 um (57.98%) and the die, with a 2.16 um
+margin, 304.884 um by 455.220 um, an area of 0.1388 mm2. The plan's first
+estimate was 295 um by 442 um. The outline is frozen with the RTL.
 
 All macro pins lie on one vertical edge on M4, so macros stand upright (R0
 or MY) in columns with their pins facing a logic channel. The regions are
