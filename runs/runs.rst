@@ -21,6 +21,9 @@ place-2     51166f3  placement   -34.1      -660.5      +2.0      n/a       n/a 
 route-1     7bc63c2  GDS         +53.2      0           -207.9    390 *     0    177,097      runs/route-1.rst
 route-2     a84a70d  GDS, ECO    +51.1      0           -207.8    390 *     0    177,097      runs/route-2.rst
 signoff-1   7bc63c2  sign-off    > 0 **     n/a         -192.4    n/a       ***  177,097      runs/signoff-1.rst
+signoff-2   806cc6f  sign-off    n/a        n/a         n/a       n/a       n/a  177,097      runs/signoff-2.rst
+signoff-3   fb63f8c  sign-off    +26.1      0           -105.2    n/a       0    177,097      runs/signoff-3.rst
+route-3     2a89846  GDS, ECO    +44.9      0           +8.4      n/a       0    177,097      runs/route-3.rst
 ==========  =======  ==========  =========  ==========  ========  ========  ===  ===========  ==========================
 
 The cells column is the synthesized count. From route-1 on, slacks are
@@ -35,4 +38,9 @@ came before the first commit and is not kept in the history. The place-1
 row is the build of commit 7cfa704 (RTL of acf4803, flow of e4de4bc); its
 record also compares the adder-cell and scan-resizing settings on earlier
 netlists. The place-2 figures are after the repair stage that place-2
-added.
+added. signoff-2 was stopped by lack of memory after an hour and has no
+timing figures. The signoff-3 row gives the sign-off's own worst setup
+and hold over both modes and all three corners; its hold miss is in shift
+mode. route-3 has no overflow figure, since its global route was not read
+for one. runs/signoff.csv is written by the sign-off itself
+(``signoff run ... --record``) and holds the figures of signoff-3.

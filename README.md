@@ -18,54 +18,65 @@ findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The block is routed at full size and streamed to GDS, and has had its
-first complete sign-off run. It is not signed off. The targets and the
-measured results are listed below, each with the commit and run that gave
-it; runs are recorded in [runs/](runs/runs.rst).
+The block is routed at full size and streamed to GDS. RTL freeze is
+declared: the RTL is frozen as of commit 7bc63c2, the last commit that
+changed rtl/, and a later RTL change needs a reason from a report, a review
+or a failing test. The frozen netlist in a 2:3 outline with the west edge
+long, at 58% starting utilization, gives a 304.884 x 455.220 um die
+(0.1388 mm2). The block is flat, so no timing across a hierarchy is
+needed. It is not signed off. The targets and the measured results are
+listed below, each with the commit and run that gave it; runs are recorded
+in [runs/](runs/runs.rst).
 
 | Target | Goal | Result | Commit, run |
 |---|---|---|---|
 | Testbench | every run passes | 11 of 11 runs pass (28 s of CPU) | c6ff34a, `scripts/bench.sh` |
 | Sector throughput | at most 7,372 cycles | 6,939 aligned, 7,157 half-offset | 81a267b, `signoff --only bench` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 81a267b, `signoff --only mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | fb63f8c, signoff-3 |
 | Coverage | 90% of lines and branches | 98.6% lines, 97.1% branches | 36c1c10, `signoff --only coverage` |
 | Cell count | about 85,000 planned, about 110,000 sign-off ceiling | 176,509 cells, 74,456 flops (open); planned size corrected to about 177,000 | 51166f3, place-2 |
 | CNU count | 32 to 128, throughput met | 96 | all |
 | Setup after placement, slow corner | -42 ps or better (5% of 833 ps) | -34.1 ps, TNS -660.5 ps | 51166f3, place-2 |
 | Setup after placement, fast corner | positive | +151.5 ps | 51166f3, place-2 |
-| Starting utilization | 58% | 57.99% (65.0% after routing and the ECO) | 51166f3, place-2; a84a70d, route-2 |
-| Outline | 2:3, west edge long | core 300.4 x 450.6 um | 51166f3, place-2 |
-| Router violations | none | 0, route and ECO | a84a70d, route-2 |
-| Setup, routed, extracted | positive in both modes | func +51.1 ps slow; shift +394.6 ps | a84a70d, route-2 |
-| Hold, routed, extracted | positive in both modes | func +6.0 ps fast after the hold ECO; shift -207.8 ps slow (open) | a84a70d, route-2 |
-| Clock insertion delay | 380 ps or less | core_clk 473.2 ps (open), rclk 177.5 ps, scan_clk 638.7 ps (open) | 7bc63c2, route-1 |
-| Clock skew | 60 ps or less | core_clk 73.4 ps (open), rclk 11.9 ps, scan_clk 158.2 ps (open) | 7bc63c2, route-1 |
-| Gray buses | spread 200 ps, arrival 600 ps, both corners | worst spread 148.2 ps, worst bit 171.6 ps | a84a70d, route-2 |
-| SLVT share | 35% or less | 0% (RVT and LVT only) | all |
-| Reserved M7 tracks | empty | empty (65,167 M7 shapes, none on a reserved track) | 7bc63c2, route-1 |
-| Floorplan and scan targets | all checks pass | 17 of 17 on the placed and the routed DEF; 32 chains | 7bc63c2, route-1 |
-| Scan shift through every chain | every chain shifts | 32 of 32 on the placed netlist of an earlier build; route-1's netlist not yet run | 6976fc5, `make scan-shift` |
+| Starting utilization | 58% | 57.98% (64.8% after routing and the ECO) | 2a89846, route-3 |
+| Outline | 2:3, west edge long | core 300.564 x 450.900 um, die 304.884 x 455.220 um | 2a89846, route-3 |
+| Router violations | none | 0, route and ECO | 2a89846, route-3 |
+| Setup, routed, extracted | positive in both modes | func +44.9 ps slow, +96.8 ps fast; shift +424.5 ps slow | 2a89846, route-3 |
+| Hold, routed, extracted | positive in both modes | func +8.8 ps fast, +25.4 ps slow; shift +8.4 ps fast, +25.4 ps slow | 2a89846, route-3 |
+| Clock insertion delay | 380 ps or less | core_clk 389.8 ps slow (open), 267.6 ps fast; scan_clk 396.6 ps slow (open); rclk at most 160.3 ps | 2a89846, route-3 |
+| Clock skew | 60 ps or less | core_clk 50.6 ps slow, 51.4 ps fast; scan_clk 50.6 ps; rclk at most 12.2 ps | 2a89846, route-3 |
+| Gray buses | spread 200 ps, arrival 600 ps, both corners | worst spread 135.9 ps, worst bit 290.6 ps | 2a89846, route-3 |
+| SLVT share | 35% or less | 1.43% (3,140 clock buffers of 219,109 cells) | 2a89846, route-3 |
+| Reserved M7 tracks | empty | empty (94,545 M7 shapes, none on a reserved track) | 2a89846, route-3 |
+| Floorplan and scan targets | all checks pass | 18 of 18 on the routed DEF; 32 chains | 2a89846, route-3 |
+| Static IR drop | 3% per rail | 1.166% VDD, 1.021% VSS | fb63f8c, signoff-3 |
+| Scan shift through every chain | every chain shifts | 32 of 32 on the routed netlist | 806cc6f, `make scan-shift` |
 | Four-state reset check | no control output unknown | passes on RTL and synthesized netlist | 36c1c10, CI |
-| Early sign-off on the placed DEF | PARTIAL, nothing failed | PARTIAL: lock, placement, exceptions, constrained, sdc pass | 36c1c10, CI |
-| Equivalence with the RTL | proved | synthesized netlist proved (36c1c10, CI; f0445b9, `make equiv`), placed netlist proved (e923b4b, `make equiv-layout`); routed netlist: see route-1 | as listed |
-| Whole sign-off | SIGNOFF PASS | first run on route-1, stopped after 2 h 37 min: 16 checks pass; structure, crossings, equiv, electrical, slack, rtl and ir fail; DRC and mutants did not end (open) | 7bc63c2, signoff-1 |
+| Equivalence with the RTL | proved | routed netlist equivalent to the synthesized one (`make equiv-final`); the sign-off's equiv and rtl pass | 2a89846, route-3; fb63f8c, signoff-3 |
+| Whole sign-off | SIGNOFF PASS | complete run in both modes, SIGNOFF FAIL: 25 checks pass (DRC, LVS, routing, IR, equiv, rtl, crossings, mutants among them); slack (shift-mode hold) and electrical (test_mode slew, port buffers) open; ir failed only on its stale open row (removed) | fb63f8c, signoff-3 |
 
 Closed: the specification, interface and review documents; the reference
 model with the code design and vectors; the full RTL with 96 CNUs and all
-26 macros; the testbench with its mutant and coverage bars; constraints by
-mode; synthesis, placement within 5% of the period at the slow corner, the
-clock tree, routing without violations, the hold ECO on the routed
-database and the GDS at full size; the
-Gray bus, clock, route, floorplan, scan shift and four-state checks; the
-equivalence proofs.
+26 macros, now frozen; the testbench with its mutant and coverage bars;
+constraints by mode; synthesis, placement within 5% of the period at the
+slow corner, the clock trees with a balanced scan_clk branch, routing
+without violations, the hold ECO on the routed database and the GDS at
+full size; setup and hold in both modes at both corners on the routed
+block; the power grid and its drop; the Gray bus, clock, route, floorplan,
+SLVT, scan shift and four-state checks; the equivalence proofs; a complete
+sign-off run in both modes.
 
 Open: the cell count is about twice the requirements' estimate and above
 the sign-off machine's ceiling of about 110,000 cells, set by the Q delay
-lines and the detectors that the throughput needs; the core_clk tree is
-about 90 ps too deep and scan_clk has no balanced branch to the lane clock
-muxes, which also causes the shift-mode hold misses; the sign-off's own
-misses are listed in runs/signoff-1.rst. Every open item stands in
-signoff/pending. RTL freeze is not declared yet.
+lines and the detectors that the throughput needs; core_clk's insertion
+delay is 9.8 ps and scan_clk's 16.6 ps over the target at the slow corner,
+after three attempts; the complete sign-off run judged the layout of
+commit fb63f8c, and its electrical and shift-mode hold misses are mended
+on the layout of commit 2a89846 by the own checks but not yet by the
+sign-off. Every open item stands in signoff/pending. The scan shift
+simulation and the sign-off have not yet run on the layout of 2a89846.
+The rtl check proves 74,409 of 74,457 registers; the other 48 (the deskew
+sample data) rest on its random runs.
 
 ## Layout of the repository
 
@@ -99,9 +110,9 @@ The test command is
 It runs the sign-off's lock, design, bench, mutants and coverage checks,
 the model's own tests and the unit tests, the flow at full size through
 GDS, `signoff run --early` on the placed DEF, the floorplan and scan
-check, the four-state reset check, the route, Gray and clock checks on
-the routed layout, each own check on a bad input, and the equivalence of
-the routed netlist with the RTL. An own check that fails while
+check on the placed and the routed DEF, the four-state reset check, the
+route, Gray and clock checks on the routed layout, each own check on a bad
+input, and the equivalence of the routed netlist with the RTL. An own check that fails while
 signoff/pending lists it counts as open. `make signoff` runs the whole
 sign-off and the own checks, with the scan shift simulation, outside CI.
 The main targets are listed at the top of the Makefile. On a clean clone of
