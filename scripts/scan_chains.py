@@ -11,7 +11,7 @@ import sys
 CHAINS = 32
 SCAN_FLOP = re.compile(r"SDF")
 BUFFER = re.compile(r"(BUF|HB\d)")
-INVERTER = re.compile(r"INV")
+INVERTER = re.compile(r"(CK)?INV")
 
 NAME = r"(?:\\\S+ |[\w$]+(?:\[\d+\])?)"
 INSTANCE = re.compile(r"^ (\w+) (" + NAME + r") ?\((.*?)\);$", re.M | re.S)
