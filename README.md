@@ -50,10 +50,11 @@ in [runs/](runs/runs.rst).
 | Reserved M7 tracks | empty | empty (94,545 M7 shapes, none on a reserved track) | 2a89846, route-3 |
 | Floorplan and scan targets | all checks pass | 18 of 18 on the routed DEF; 32 chains | 2a89846, route-3 |
 | Static IR drop | 3% per rail | 1.166% VDD, 1.021% VSS | fb63f8c, signoff-3 |
-| Scan shift through every chain | every chain shifts | 32 of 32 on the routed netlist | 806cc6f, `make scan-shift` |
+| Scan shift through every chain | every chain shifts | 32 of 32 on the routed netlist, 74,447 scan flops, 2,925 shift cycles | 2a89846 layout, b9d57a3 trace, `make scan-shift` |
 | Four-state reset check | no control output unknown | passes on RTL and synthesized netlist | 36c1c10, CI |
 | Equivalence with the RTL | proved | routed netlist equivalent to the synthesized one (`make equiv-final`); the sign-off's equiv and rtl pass | 2a89846, route-3; fb63f8c, signoff-3 |
 | Whole sign-off | SIGNOFF PASS | complete run in both modes, SIGNOFF FAIL: 25 checks pass (DRC, LVS, routing, IR, equiv, rtl, crossings, mutants among them); slack (shift-mode hold) and electrical (test_mode slew, port buffers) open; ir failed only on its stale open row (removed) | fb63f8c, signoff-3 |
+| Sign-off of the route-3 layout | every check passes | in part (PARTIAL): slack in both modes at all three corners (func setup +50.7 ps SS, hold +6.2 ps FF), electrical, equiv, structure, placement, grid, macros, parasitics and corners pass; see the record for the rest | 2a89846 layout, signoff-4 |
 
 Closed: the specification, interface and review documents; the reference
 model with the code design and vectors; the full RTL with 96 CNUs and all
@@ -70,13 +71,14 @@ Open: the cell count is about twice the requirements' estimate and above
 the sign-off machine's ceiling of about 110,000 cells, set by the Q delay
 lines and the detectors that the throughput needs; core_clk's insertion
 delay is 9.8 ps and scan_clk's 16.6 ps over the target at the slow corner,
-after three attempts; the complete sign-off run judged the layout of
-commit fb63f8c, and its electrical and shift-mode hold misses are mended
-on the layout of commit 2a89846 by the own checks but not yet by the
-sign-off. Every open item stands in signoff/pending. The scan shift
-simulation and the sign-off have not yet run on the layout of 2a89846.
-The rtl check proves 74,409 of 74,457 registers; the other 48 (the deskew
-sample data) rest on its random runs.
+after three attempts. The complete sign-off run (signoff-3) judged the
+layout of commit fb63f8c; on the layout of route-3 the sign-off's timing,
+electrical, equivalence, structure and placement checks were run again
+(signoff-4) and its slack and electrical misses are gone, while DRC, LVS,
+power, IR drop, mutants and the function checks were not rerun on it.
+Every open item stands in signoff/pending. The rtl check proves 74,409 of
+74,457 registers; the other 48 (the deskew sample data) rest on its random
+runs.
 
 ## Layout of the repository
 
@@ -116,5 +118,6 @@ input, and the equivalence of the routed netlist with the RTL. An own check that
 signoff/pending lists it counts as open. `make signoff` runs the whole
 sign-off and the own checks, with the scan shift simulation, outside CI.
 The main targets are listed at the top of the Makefile. On a clean clone of
-commit b50bd5e the CI run took 38 minutes: 26 steps passed and 2 were
-open and listed (route-slack and clock-report).
+commit b3e705d the CI steps took 35 minutes: 28 passed, none failed, and 1
+was open and listed (clock-report). The commits after b3e705d change
+documents, records and the scan shift's chain trace, which CI does not run.
