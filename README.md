@@ -54,7 +54,7 @@ in [runs/](runs/runs.rst).
 | Four-state reset check | no control output unknown | passes on RTL and synthesized netlist | 36c1c10, CI |
 | Equivalence with the RTL | proved | routed netlist equivalent to the synthesized one (`make equiv-final`); the sign-off's equiv and rtl pass | 2a89846, route-3; fb63f8c, signoff-3 |
 | Whole sign-off | SIGNOFF PASS | complete run in both modes, SIGNOFF FAIL: 25 checks pass (DRC, LVS, routing, IR, equiv, rtl, crossings, mutants among them); slack (shift-mode hold) and electrical (test_mode slew, port buffers) open; ir failed only on its stale open row (removed) | fb63f8c, signoff-3 |
-| Sign-off of the route-3 layout | every check passes | in part (PARTIAL): slack in both modes at all three corners (func setup +50.7 ps SS, hold +6.2 ps FF), electrical, equiv, structure, placement, grid, macros, parasitics and corners pass; see the record for the rest | 2a89846 layout, signoff-4 |
+| Sign-off of the route-3 layout | every check passes | 14 checks run again (no sign-off): slack in both modes at all three corners (func setup +50.7 ps SS, hold +6.2 ps FF), electrical, clocks, routing, equiv, structure, sdc, constrained and the rest pass; slack and electrical failed only on their open rows, now removed | 2a89846 layout, signoff-4 |
 
 Closed: the specification, interface and review documents; the reference
 model with the code design and vectors; the full RTL with 96 CNUs and all
@@ -73,9 +73,10 @@ lines and the detectors that the throughput needs; core_clk's insertion
 delay is 9.8 ps and scan_clk's 16.6 ps over the target at the slow corner,
 after three attempts. The complete sign-off run (signoff-3) judged the
 layout of commit fb63f8c; on the layout of route-3 the sign-off's timing,
-electrical, equivalence, structure and placement checks were run again
-(signoff-4) and its slack and electrical misses are gone, while DRC, LVS,
-power, IR drop, mutants and the function checks were not rerun on it.
+clock, electrical, routing, equivalence and structure checks were run
+again (signoff-4) and its slack and electrical misses are gone, while DRC,
+LVS, power, IR drop, rtl, crossings, mutants and the function checks were
+not rerun on it.
 Every open item stands in signoff/pending. The rtl check proves 74,409 of
 74,457 registers; the other 48 (the deskew sample data) rest on its random
 runs.
