@@ -96,9 +96,12 @@ fast corner, so they stay on their own threshold voltage.
 4 Not checked
 =============
 
-The sign-off has not judged this layout. The scan shift simulation ran on
-the routed netlist of commit 806cc6f (runs/signoff-2.rst), not on this
-one. The floorplan checks that route-1 and route-2 reported for the routed
+The sign-off's timing, electrical, routing and equivalence checks on this
+layout are in runs/signoff-4.rst; its DRC, LVS, power, IR drop and
+function checks were not run on it. The scan shift simulation passed 32 of
+32 chains on this layout's routed netlist once its chain trace followed
+clock inverters (commit b9d57a3); before that fix it stopped on two chains
+with CKINVDCx16 cells from timing repair. The floorplan checks that route-1 and route-2 reported for the routed
 DEF were run through ``make check-floorplan PLACED_DEF=...``, whose rule
 writes that file anew from the placed database when the placed database is
 newer; so those figures may be of the placed layout. The routed DEF now has
