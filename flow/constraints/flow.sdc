@@ -50,6 +50,17 @@ set_false_path -setup -from [get_clocks {core_clk rclk0 rclk1 rclk2 rclk3}] \
 unset_path_exceptions -from [get_ports scan_in*]
 unset_path_exceptions -to   [get_ports scan_out*]
 
+# The shift budgets replace the functional ones of func.sdc, which are cut
+# there and would hold the chain ends to a core_clk budget that they never
+# see. The functional delays are removed first, so that the new ones are
+# the only ones on these ports.
+foreach lane {0 1 2 3} {
+    unset_input_delay  -clock rclk$lane [get_ports "scan_in\[$lane\]"]
+    unset_output_delay -clock rclk$lane [get_ports "scan_out\[$lane\]"]
+}
+unset_input_delay  -clock core_clk [get_ports $core_scan_in]
+unset_output_delay -clock core_clk [get_ports $core_scan_out]
+
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay  {*}$scan_outside -max 1000 [get_ports scan_in*]
 set_input_delay  {*}$scan_outside -min 0    [get_ports scan_in*]
