@@ -56,11 +56,12 @@ proc root_copies {root} {
 
 # SRAM clock pins
 
-# Each pin goes onto the nearest leaf net under the net it left, so that the
-# macro is clocked with the registers of that leaf. A leaf net is driven by
-# a buffer of the tree and has flops among its loads. A macro's clock pin
-# weighs as much as some 40 flops, so it takes a leaf of its own, and a
-# leaf driver weaker than BUFx12f is swapped for one.
+# Each pin is clocked at the level of the nearest register leaf under the
+# net it left. A macro's clock pin weighs as much as some 40 flops, and on a
+# shared leaf it ended 80 ps after the leaf's input, about 30 ps after the
+# latest register. The pin therefore gets a buffer of its own beside its
+# macro, fed from the net that feeds that leaf's driver.
+set sram_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set used_leaves {}
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name root_name
@@ -94,18 +95,34 @@ foreach entry $::sram_clock_pins {
         }
     }
     if {$best eq "NULL"} { error "No leaf net left for $inst_name/clk" }
-    $pin connect $best
     dict set used_leaves [$best getName] 1
+
+    set feed "NULL"
     foreach driver [$best getITerms] {
         if {![$driver isOutputSignal]} continue
-        set leaf_buffer [$driver getInst]
-        if {[regexp {^BUFx(\d+)} [[$leaf_buffer getMaster] getName] -> drive] && $drive < 12} {
-            $leaf_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set feed [$input getNet] }
         }
     }
-    puts [format "%s/clk on %s, %.1f um from its driver" $inst_name [$best getName] \
+    if {$feed eq "NULL"} { error "No net feeds the leaf [$best getName]" }
+
+    set name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} $inst_name _]"
+    set buffer [odb::dbInst_create $block $sram_buffer $name]
+    set buffer_net [odb::dbNet_create $block "${name}_net"]
+    $buffer_net setSigType CLOCK
+    foreach terminal [$buffer getITerms] {
+        switch [[$terminal getMTerm] getName] {
+            A { $terminal connect $feed }
+            Y { $terminal connect $buffer_net }
+        }
+    }
+    $pin connect $buffer_net
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/clk on %s, fed from %s, %.1f um from the leaf's driver" $inst_name $name [$feed getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+global_connect
 
 # Trunk rule
 

@@ -129,17 +129,20 @@ proc branch_buffer {cell pins x y} {
     return $inst
 }
 
-# BUFx24 repeaters every 100 um along the row of the core mux, then one leg
-# north to lanes 0 and 1 and one south to lanes 2 and 3. The lane muxes get
-# their own drivers from the padding below.
+# SLVT BUFx12f repeaters every 120 um along the row of the core mux, then
+# one leg north to lanes 0 and 1 and one south to lanes 2 and 3. Each stage
+# costs about its own delay, which grows with the next stage's input: LVT
+# BUFx24 repeaters every 100 um took 250 ps to the lane muxes, and every
+# 50 um 270 ps, so the lanes ended 50 ps after the core at the slow corner.
+# The lane muxes get their own drivers from the padding below.
 lassign [$core_mux getLocation] core_x core_y
 set spine_y [expr {$core_y / double($dbu)}]
 set core_x [expr {$core_x / double($dbu)}]
 set west_x 12.0
-for {set x [expr {$core_x - 4.0}]} {$x > $west_x + 50.0} {set x [expr {$x - 100.0}]} {
-    branch_buffer BUFx24_ASAP7_75t_L $lane_pins $x $spine_y
+for {set x [expr {$core_x - 4.0}]} {$x > $west_x + 60.0} {set x [expr {$x - 120.0}]} {
+    branch_buffer BUFx12f_ASAP7_75t_SL $lane_pins $x $spine_y
 }
-branch_buffer BUFx24_ASAP7_75t_L $lane_pins $west_x $spine_y
+branch_buffer BUFx12f_ASAP7_75t_SL $lane_pins $west_x $spine_y
 
 set legs [list [lrange $lane_pins 0 1] [lrange $lane_muxes 0 1] [lrange $lane_pins 2 3] [lrange $lane_muxes 2 3]]
 foreach {pins muxes} $legs {
@@ -148,7 +151,7 @@ foreach {pins muxes} $legs {
         lassign [$mux getLocation] x y
         set leg_y [expr {$leg_y + $y / double($dbu) / 2.0}]
     }
-    branch_buffer BUFx16f_ASAP7_75t_L $pins $west_x $leg_y
+    branch_buffer BUFx12f_ASAP7_75t_SL $pins $west_x $leg_y
 }
 detailed_placement
 
