@@ -9,6 +9,7 @@
 #   check-floorplan-routed         floorplan check on the routed DEF
 #   route-drc, route-slack         router violations and extracted slacks of the routed block
 #   gray-report, clock-report      Gray pointer buses and clock trees
+#   clock-tree-report              levels, gate groups and latest path of core_clk and scan_clk
 #   gray-record                    Gray bus record of the routed block, runs/gray_report.rst
 #   xprop, scan-shift              four-state reset check and scan shift through every chain
 #   lane-sweep-report              lane-clock sweep bench run and its record in runs/
@@ -352,7 +353,7 @@ test-lane-sweep:
 # Gray pointer and clock tree reports
 # ----------------------------------------------------------------------------
 
-.PHONY: gray-report gray-record clock-report test-gray-report test-gray-record test-clock-report
+.PHONY: gray-report gray-record clock-report clock-tree-report test-gray-report test-gray-record test-clock-report
 
 REPORT_ODB     ?= $(if $(wildcard $(RESULTS)/6_final.odb),$(RESULTS)/6_final.odb,$(RESULTS)/4_1_cts.odb)
 REPORT_CORNERS := $(shell sed -n 's/^export CORNERS *= *//p' flow/config.mk)
@@ -421,6 +422,21 @@ clock-report: $(CLOCK_SESSIONS)
 	  --insertion $(CLOCK_INSERTION_PS) --skew $(CLOCK_SKEW_PS) \
 	  --clocks func=$(CLOCKS_FUNC) --clocks shift=$(CLOCKS_SHIFT) $(CLOCK_SESSIONS)
 
+# Levels, large clock gates and the latest path of core_clk and scan_clk at
+# the slow corner, for the database in REPORT_ODB
+CLOCK_TREE_DIR ?= $(REPORTS)/clock_tree
+
+clock-tree-report:
+	@mkdir -p $(CLOCK_TREE_DIR)
+	for entry in func:core_clk shift:scan_clk; do \
+	  mode=$${entry%%:*}; clock=$${entry#*:}; \
+	  REPORT_ODB=$(abspath $(REPORT_ODB)) REPORT_MODE=$$mode REPORT_CORNER=slow REPORT_CLOCK=$$clock \
+	  REPORT_SDC=$(abspath flow/constraints)/$$mode.sdc REPORT_OUT=$(abspath $(CLOCK_TREE_DIR))/$${clock}_slow.txt \
+	  $(ORFS) run NUM_CORES=$(REPORT_THREADS) RUN_SCRIPT=$(abspath flow/scripts/clock_tree_report.tcl) \
+	    LOG_DIR=$(abspath $(CLOCK_TREE_DIR)) RUN_LOG_NAME_STEM=$${clock}_slow > /dev/null || exit 1; \
+	  sed -n '/^levels/,/^gates/p' $(CLOCK_TREE_DIR)/$${clock}_slow.txt; \
+	done
+
 # Bounds far under the measured figures and a fifth lane must fail the
 # Gray report, and so must a session cut off before its end.
 test-gray-report: $(GRAY_SESSIONS)
@@ -475,7 +491,16 @@ test-clock-report: $(CLOCK_SESSIONS)
 	! $(MAKE) --no-print-directory clock-report REPORT_ODB=$(TEST_PLACED_ODB) CLOCK_DIR=$(BUILD)/tests/clocks_placed \
 	  CLOCK_TABLE=$(BUILD)/tests/clocks_placed.txt > $(BUILD)/tests/clocks_placed.log 2>&1
 	grep -q "^FAIL func slow: clocks ideal, no clock tree in the database" $(BUILD)/tests/clocks_placed.txt
-	@echo "the clock report fails on low bounds, a clock without registers and a database without a tree as it should"
+	rm -rf $(BUILD)/tests/clocks_macro && mkdir -p $(BUILD)/tests/clocks_macro
+	for session in $(CLOCK_SESSIONS); do \
+	  sed '0,/^macro core_clk /s/^\(macro core_clk [^ ]* [^ ]*\) [^ ]*$$/\1 999.000/' $$session \
+	    > $(BUILD)/tests/clocks_macro/$$(basename $$session); \
+	done
+	! $(REPORT_TABLES) --out $(BUILD)/tests/clocks_macro.txt --corners '$(REPORT_CORNERS)' clocks \
+	  --insertion $(CLOCK_INSERTION_PS) --skew 1000 --clocks func=$(CLOCKS_FUNC) --clocks shift=$(CLOCKS_SHIFT) \
+	  $(addprefix $(BUILD)/tests/clocks_macro/,$(notdir $(CLOCK_SESSIONS))) > $(BUILD)/tests/clocks_macro.log 2>&1
+	grep -q "^FAIL core_clk func slow: insertion 999.0 ps over" $(BUILD)/tests/clocks_macro.txt
+	@echo "the clock report fails on low bounds, a clock without registers, a database without a tree and a late macro clock pin as it should"
 
 # ----------------------------------------------------------------------------
 # Routed block: router violations and slacks

@@ -320,7 +320,8 @@ def clock_tables(options):
                     "early_min": values[3], "early_min_pin": fields[10],
                 }
             elif fields[0] == "macro" and len(fields) == 5:
-                macros.setdefault(fields[2], {})[(fields[1], mode, corner)] = number(fields[4], label)
+                macros.setdefault(fields[2], {})[(fields[1], mode, corner)] = (number(fields[3], label),
+                                                                                number(fields[4], label))
             elif fields[0] == "unclocked" and len(fields) == 2:
                 unclocked[(mode, corner)] = int(fields[1])
             else:
@@ -343,8 +344,14 @@ def clock_tables(options):
                     misses.append(f"{label}: {name} {reason}")
                     rows.append([name, mode, corner, "0", "-", "-", "FAIL"])
                     continue
-                insertion = tree["late_max"]
-                skew = max(tree["late_max"] - tree["late_min"], tree["early_max"] - tree["early_min"])
+                # Macro clock pins are sinks of the tree like the registers.
+                sinks = [pins[(name, mode, corner)] for pins in macros.values() if (name, mode, corner) in pins]
+                late_max = max([tree["late_max"]] + [late for _, late in sinks])
+                late_min = min([tree["late_min"]] + [late for _, late in sinks])
+                early_max = max([tree["early_max"]] + [early for early, _ in sinks])
+                early_min = min([tree["early_min"]] + [early for early, _ in sinks])
+                insertion = late_max
+                skew = max(late_max - late_min, early_max - early_min)
                 clock_misses = []
                 if insertion > options.insertion:
                     clock_misses.append(f"{label}: insertion {insertion:.1f} ps over {options.insertion:g} ps")
@@ -361,9 +368,10 @@ def clock_tables(options):
     lines += [
         "",
         "Insertion is the largest late latency from the clock port to a register",
-        "clock pin. Skew is the larger of the late and the early latency ranges",
-        "over the clock's registers. Macro clock pins are listed apart and are",
-        "not judged. Figures are in ps.",
+        "or macro clock pin. Skew is the larger of the late and the early latency",
+        "ranges over the clock's registers and macros. The register columns below",
+        "name the registers alone, and the macro clock pins are listed apart too.",
+        "Figures are in ps.",
         "",
     ]
     lines += aligned(rows, right={3, 4, 5})
@@ -381,7 +389,7 @@ def clock_tables(options):
         lines += ["Late latency at the macro clock pins:", ""]
         macro_rows = [["macro clock pin"] + [" ".join(column) for column in columns]]
         for pin in sorted(macros):
-            macro_rows.append([pin] + [f"{macros[pin][column]:.1f}" if column in macros[pin] else "-"
+            macro_rows.append([pin] + [f"{macros[pin][column][1]:.1f}" if column in macros[pin] else "-"
                                        for column in columns])
         lines += aligned(macro_rows, right=set(range(1, len(columns) + 1)))
         lines.append("")
