@@ -14,7 +14,7 @@
 #   xprop, scan-shift              four-state reset check and scan shift through every chain
 #   lane-sweep-report              lane-clock sweep bench run and its record in runs/
 #   equiv, equiv-final             equivalence of the synthesized and the routed netlist with the RTL
-#   picture                        pictures of the placed and the routed block
+#   picture, clock-picture         pictures of the placed and the routed block, and of its clock nets
 #   handoff                        hand-off views of the routed block with their manifest, build/handoff
 #   signoff                        the whole sign-off and the checks above
 #   ci                             the CI steps (scripts/ci.sh)
@@ -43,7 +43,7 @@ SETTING_NAMES := $(shell sed -n 's/^\([A-Z_0-9]*\) *=.*/\1/p' flow/settings.mk)
 CONSTRAINTS   = flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/ports.sdc
 FLOW_SETTINGS = flow/config.mk flow/settings.mk tools/tools.mk
 
-.PHONY: synth place route final early picture check-floorplan check-floorplan-routed test-check-floorplan versions FORCE
+.PHONY: synth place route final early picture clock-picture check-floorplan check-floorplan-routed test-check-floorplan versions FORCE
 .DEFAULT_GOAL := place
 
 # ----------------------------------------------------------------------------
@@ -221,6 +221,19 @@ $(PICTURE): $(PLACED_DEF) flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) CELL_VT='$(LAYOUT_VT)' MACRO_NAMES='$(MACRO_NAMES)' \
 	DEF_FILE=$(abspath $(PLACED_DEF)) PICTURE=$(abspath $@) $(VIEW_EXE) -no_init -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/picture.log 2>&1
 	@echo $@
+
+# The routed clock nets, for the documents
+CLOCK_PICTURE = $(BUILD)/$(DESIGN_NAME).clock.png
+
+clock-picture: $(CLOCK_PICTURE:.png=.small.png)
+
+$(CLOCK_PICTURE): $(RESULTS)/6_1_fill.odb flow/scripts/clock_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) CELL_VT='$(LAYOUT_VT)' MACRO_NAMES='$(MACRO_NAMES)' \
+	DEF_FILE=$(abspath $(RESULTS)/6_final.def) PICTURE=$(abspath $@) $(VIEW_EXE) -no_init -no_splash -exit flow/scripts/clock_picture.tcl > $(BUILD)/picture_clock.log 2>&1
+	@echo $@
+
+$(CLOCK_PICTURE:.png=.small.png): $(CLOCK_PICTURE)
+	convert $< -resize 600x -colors 64 PNG8:$@
 
 # At most 35% of the cells may be SLVT.
 SLVT_MAX_PCT = 35

@@ -163,9 +163,11 @@ while {$net ne "NULL"} {
         if {[$pin isOutputSignal]} { set driver [$pin getInst] }
     }
     if {$driver eq "NULL"} break
+    # A clock gate passes the clock from CLK, never from its enables.
     set input "NULL"
     foreach pin [$driver getITerms] {
         if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+        if {[cell_kind $driver] eq "gate" && [[$pin getMTerm] getName] ne "CLK"} continue
         set name "[$driver getName]/[[$pin getMTerm] getName]"
         if {[late_latency $name] ne ""} { set input $pin; break }
     }
