@@ -10,7 +10,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 build=${BENCH_BUILD:-build/tb}
-jobs=4
+jobs=${BENCH_JOBS:-4}
 mkdir -p "$build/logs"
 rm -f "$build"/logs/*.log "$build"/logs/*.wall
 
