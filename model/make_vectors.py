@@ -79,8 +79,11 @@ CUT_LENGTH = 4800
 RESET_GAP = 5600
 SWEEP_TAIL = 49152
 REGISTER_WORDS = 400
+OFFSET_STEP = 7
 SEARCH_ATTEMPTS = 40
 HELPER_LLR = (4, 5)
+
+OFFSET_ORDER = [(OFFSET_STEP * index) % 32 for index in range(32)]
 
 # The bench starts the lanes after power-up and the run's register writes,
 # and delays actuator 1 by half a sector. The first mark of lane 0 is taken
@@ -116,6 +119,7 @@ class Run:
     slip: int = None
     timeline: bool = False
     marks: bool = False
+    readme: bool = False
 
 
 def clean(**options):
@@ -171,6 +175,13 @@ RUNS = [
         ([quick(combine=0x00034400), quick(combine=0x0003441F)],
          [quick(combine=0x0003441F), quick(combine=0x00034400)]),
         gaps=({1: SWEEP_TAIL}, {1: SWEEP_TAIL}), marks=True),
+    # Every offset from 0 to 31 is applied at the mark of one decoded sector,
+    # sixteen per actuator. The offsets follow each other in steps of 7
+    # (mod 32), so that the change from one sector to the next varies.
+    Run(15, "offset_sweep", [(CONTROL, 0x0F), (COMBINE[0], 0x00034400), (COMBINE[1], 0x00034410)],
+        ([quick(combine=0x00034400 | offset) for offset in OFFSET_ORDER[:16]],
+         [quick(combine=0x00034400 | offset) for offset in OFFSET_ORDER[16:]]),
+        marks=True, readme=True),
 ]
 REGISTER_NUMBER = 5
 OVERFLOW_NUMBER = 12
@@ -561,8 +572,29 @@ def write_run(model, run):
         write_lines(folder / "variable.hex", variable_lines + [(1 << 128) - 1], 32)
     if run.marks:
         write_lines(folder / "marks.hex", marks + [0xFFF << 32], 11)
+    if run.readme:
+        write_readme(run, folder, marks)
     if run.timeline:
         write_timeline(run, folder, registers, streams)
+
+
+def write_readme(run, folder, marks):
+    rows = []
+    for actuator in (0, 1):
+        offsets = [combine_fields(mark)[0] for mark in marks if mark >> 32 == COMBINE[actuator]]
+        rows.append(f"  actuator {actuator}: " + " ".join(str(offset) for offset in offsets))
+    lines = [f"Vectors of the bench run {run.name}, written by model/make_vectors.py",
+             f"(python3 model/make_vectors.py {run.name}) with seed {SEED} and run number {run.number}.",
+             "Generated files, not edited by hand; regenerate them with the command above.",
+             "",
+             "regs.hex       register writes before the lanes start",
+             "lane0-3.hex    lane lines {valid, sync, data}",
+             "expect_a*.hex  expected result of every sector, status line and 288 beats",
+             "marks.hex      COMBINE value that each sector's vectors were made with",
+             "",
+             "Offsets of the sectors in mark order:",
+             *rows]
+    (folder / "README").write_text("\n".join(lines) + "\n")
 
 
 def write_timeline(run, folder, registers, streams):
