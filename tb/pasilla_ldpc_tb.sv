@@ -1703,6 +1703,8 @@ module pasilla_ldpc_tb;
     $display("SWEEP results complete at core cycle %0d", results_cycle);
   endtask
 
+  `include "tb/pasilla_ldpc_tb_offsets.svh"
+
   // ==========================================================================
   // End of run
   // ==========================================================================
@@ -1775,7 +1777,7 @@ module pasilla_ldpc_tb;
 
     case (test_name)
       "workload_aligned", "workload_offset", "erased", "lane_reset", "core_reset", "registers", "budget",
-      "lane_sweep", "locator", "overflow", "scan_mode", "full_load_locator": ;
+      "lane_sweep", "locator", "overflow", "scan_mode", "full_load_locator", "offset_sweep": ;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         conclude();
@@ -1865,6 +1867,7 @@ module pasilla_ldpc_tb;
       "overflow":   overflow_scenario();
       "full_load_locator": full_load_scenario();
       "lane_sweep": sweep_scenario();
+      "offset_sweep": offset_scenario();
       default:      ;
     endcase
 

@@ -6,7 +6,7 @@
 `timescale 1ns / 1ps
 
 module pasilla_ldpc_tb_lane #(
-  parameter int LINES = 131072
+  parameter int LINES = 262144
 ) (
   output logic        clock   = 1'b0,
   output logic        reset_n = 1'b0,
