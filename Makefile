@@ -12,6 +12,7 @@
 #   gray-record                    Gray bus record of the routed block, runs/gray_report.rst
 #   xprop, scan-shift              four-state reset check and scan shift through every chain
 #   lane-sweep-report              lane-clock sweep bench run and its record in runs/
+#   offset-sweep                   bench run with every deskew offset at a mark, record in runs/
 #   equiv, equiv-final             equivalence of the synthesized and the routed netlist with the RTL
 #   picture                        pictures of the placed and the routed block
 #   handoff                        hand-off views of the routed block with their manifest, build/handoff
@@ -347,6 +348,45 @@ test-lane-sweep:
 	! python3 scripts/lane_sweep_report.py $(SWEEP_LOGS)/dropped.log $(SWEEP_BUILD)/bad/record.rst
 	test ! -e $(SWEEP_BUILD)/bad/record.rst
 	@echo "the sweep run and its record fail on bad input as they should"
+
+# ----------------------------------------------------------------------------
+# Offset run
+# ----------------------------------------------------------------------------
+
+.PHONY: offset-sweep test-offset-sweep
+
+OFFSET_BUILD ?= build/offset_sweep
+OFFSET_LOGS   = $(OFFSET_BUILD)/check/logs
+OFFSET_GOOD   = $(OFFSET_LOGS)/test=offset_sweep.log
+
+offset-sweep:
+	BENCH_BUILD=$(OFFSET_BUILD)/report scripts/bench.sh +test=offset_sweep
+	python3 scripts/offset_sweep_report.py "$(OFFSET_BUILD)/report/logs/test=offset_sweep.log" runs/offset_sweep.rst
+
+# The run must pass and give a record. Offset 17 left out before its mark,
+# and offset 16 written in its place, must each fail the run with their own
+# message. The record must refuse their logs, and a good log in which the
+# sector of offset 17 reads as a second sector of offset 16.
+test-offset-sweep:
+	rm -f $(OFFSET_BUILD)/check/record.rst $(OFFSET_BUILD)/check/refused.rst
+	! BENCH_BUILD=$(OFFSET_BUILD)/check scripts/bench.sh +test=offset_sweep \
+	  "+test=offset_sweep +offset_skip=17" "+test=offset_sweep +offset_wrong=17"
+	grep -q "^BENCH PASS" "$(OFFSET_GOOD)"
+	python3 scripts/offset_sweep_report.py "$(OFFSET_GOOD)" $(OFFSET_BUILD)/check/record.rst
+	grep -q "^ERROR .*offset 17 was not applied to a decoded sector" "$(OFFSET_LOGS)/test=offset_sweep,offset_skip=17.log"
+	grep -q "^ERROR .*offset 16 at the mark of a0 sector 7, the vectors were made with 17" \
+	  "$(OFFSET_LOGS)/test=offset_sweep,offset_wrong=17.log"
+	grep -q "^ERROR .*a0 record 7 status 0x.*beats differ" "$(OFFSET_LOGS)/test=offset_sweep,offset_wrong=17.log"
+	for name in offset_skip=17 offset_wrong=17; do \
+	  ! python3 scripts/offset_sweep_report.py "$(OFFSET_LOGS)/test=offset_sweep,$$name.log" \
+	    $(OFFSET_BUILD)/check/refused.rst || exit 1; \
+	done
+	sed 's/^OFFSET a0 sector 7 applied 17 vectors 17 /OFFSET a0 sector 7 applied 16 vectors 16 /' "$(OFFSET_GOOD)" \
+	  > $(OFFSET_LOGS)/missing.log
+	grep -q "^OFFSET a0 sector 7 applied 16 vectors 16 " $(OFFSET_LOGS)/missing.log
+	! python3 scripts/offset_sweep_report.py $(OFFSET_LOGS)/missing.log $(OFFSET_BUILD)/check/refused.rst
+	test ! -e $(OFFSET_BUILD)/check/refused.rst
+	@echo "the offset run passes, and it and its record fail on bad input as they should"
 
 # ----------------------------------------------------------------------------
 # Gray pointer and clock tree reports
