@@ -43,6 +43,7 @@ function_steps() {
         step "$name" env BUILD_DIR="build/ci/$name" bash "$unit"
     done
     step lane-sweep-fails make test-lane-sweep
+    step offset-sweep make test-offset-sweep
 }
 
 # ============================================================================
@@ -104,7 +105,7 @@ order=(tools signoff-function model)
 for unit in tests/unit/*/run.sh; do
     order+=("unit-$(basename "$(dirname "$unit")")")
 done
-order+=(lane-sweep-fails synth place early floorplan-check floorplan-check-fails xprop xprop-fails final
+order+=(lane-sweep-fails offset-sweep synth place early floorplan-check floorplan-check-fails xprop xprop-fails final
         route-drc route-slack route-check-fails handoff handoff-fails clock-report clock-report-fails
         gray-report gray-report-fails gray-record-fails equivalence floorplan-check-routed)
 
