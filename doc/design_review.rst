@@ -156,7 +156,8 @@ run that covers it. Test names are the testbench runs (``+test=NAME``).
        samples of the second lane.
      - all decoding runs use non-zero offsets; lane_sweep (sectors with
        offsets 0 and 31 equal to the model, every offset 0 to 31 written
-       while sectors stream)
+       while sectors stream); offset_sweep (every offset 0 to 31 at the
+       mark of a sector equal to the model)
    * - D4
      - An asynchronous reset assertion reaches a held Gray pointer between
        clock edges, so its bits split and the pointer is corrupted.

@@ -530,6 +530,14 @@ iterations from the free pages (full_load_locator), and one sweeps the
 four lane clocks over 375 to 750 MHz for 50,000 core cycles while sectors
 are decoded (lane_sweep).
 
+The lane sweep applies only offsets 0 and 31 at a sector's mark. A run of
+its own, offset_sweep, streams 16 sectors on each actuator under the same
+lane-clock profile, and every offset from 0 to 31 stands in COMBINE at the
+mark of one of them. Each of its sectors is compared with the model beat by
+beat. The run is not in the design file, because it alone would exceed the
+sign-off's time for the bench, so it runs through ``make offset-sweep`` and
+in CI.
+
 7 Budgets
 =========
 
@@ -582,6 +590,8 @@ Gray record                    the Gray report per bus and bit, written to
                                runs/ from the final layout
 lane-clock sweep record        each elastic buffer's lowest and highest fill,
                                the lane rates and no overflow, written to runs/
+offset run record              every offset 0 to 31 in COMBINE at the mark of
+                               a sector equal to the model, written to runs/
 hand-off view checks           every port has a pin in the LEF, the reserved
                                M7 tracks are open, both timing models agree
 =============================  ===============================================

@@ -43,7 +43,7 @@ recorded in [runs/](runs/runs.rst).
 | Testbench | every run passes | 12 of 12 runs pass (20 of 20 bench items) | 6b2e12a, signoff-6 |
 | Sector throughput | at most 7,372 cycles | 6,939 aligned, 7,157 half-offset | 6b2e12a, signoff-6 |
 | Locator rounds under full load | admitted from free pages, no data lost, other sectors within 7,372 cycles | round 1 admitted for 3 iterations and refused at the 4th (16 free pages, 18 needed), status budget (0x8532); no overrun; other sectors 7,181 cycles at most | 9d16acb, `scripts/bench.sh` (full_load_locator); passes in the bench check of signoff-6 |
-| Lane-clock sweep | 375 to 750 MHz, offsets 0 to 31, fills within 50,000 cycles, no overflow | every lane 374.95 to 750.19 MHz; fills 0 to 1 (WATER), writer side 3; overflow 0; 4 sectors equal to the model; offsets 0 and 31 applied at marks, 1 to 30 written during sectors | 6b2e12a, signoff-6 (`make lane-sweep-report`, runs/lane_sweep.rst) |
+| Lane-clock sweep | 375 to 750 MHz, offsets 0 to 31, fills within 50,000 cycles, no overflow | every lane 374.95 to 750.19 MHz; fills 0 to 1 (WATER), writer side 3; overflow 0; 4 sectors equal to the model; offsets 0 and 31 applied at marks, 1 to 30 written during sectors; every offset 0 to 31 applied at a mark in the offset run, 32 sectors equal to the model | 6b2e12a, signoff-6 (`make lane-sweep-report`, runs/lane_sweep.rst); da07a15, `make offset-sweep` (runs/offset_sweep.rst) |
 | Mutants | 85% of all, 70% in control | 28 of 30, 17 of 20 | 6b2e12a, signoff-6 |
 | Coverage | 90% of lines and branches | 98.6% lines, 97.1% branches | 6b2e12a, signoff-6 |
 | Cell count | about 85,000 planned | 177,097 synthesized cells, 74,457 flops (open); planned size corrected to about 177,000 | 7bc63c2 RTL, route-3 |
@@ -79,7 +79,9 @@ setup and hold in both modes at all corners; the power grid and its drop;
 DRC and LVS; the Gray bus, route, floorplan, SLVT, scan shift and
 four-state checks; the equivalence proofs; a complete sign-off run that
 passes; the hand-off views with their manifest, the Gray bus record and
-the lane-clock sweep record.
+the lane-clock sweep record; the offset run, in which every deskew offset
+from 0 to 31, not only 0 and 31, stands at the mark of a decoded sector
+equal to the model (runs/offset_sweep.rst).
 
 Open: core_clk's insertion delay is 9.8 ps and scan_clk's 16.6 ps over the
 target at the slow corner after four attempts, the latest registers being
