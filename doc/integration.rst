@@ -95,28 +95,29 @@ and keep the layer's spacing to the obstructions beside each track.
 
 Each clock enters at its own port and reaches its registers through a
 clock mux that selects scan_clk in shift mode. Insertion delay is the
-derated late arrival at the latest register, counted from the port, and
-skew the spread of the arrivals over the clock's registers. The figures
-below are from the extracted routed block (run route-3, ``make
-clock-report``), in ps.
+derated late arrival at the latest register or SRAM clock pin, counted
+from the port, and skew the spread of the arrivals over the clock's
+registers and SRAM pins. The figures below are from the extracted routed
+block (run cts-5, layout of commit c10ae69, ``make clock-report``), in ps.
 
 =========  ========  ======  ===================  ===================
 Clock      Period    Mode    Insertion slow/fast  Skew slow/fast
 =========  ========  ======  ===================  ===================
-core_clk   833       func    389.8 / 267.6        50.6 / 51.4
-rclk0      1333      func    156.4 / 93.6         5.9 / 6.8
-rclk1      1333      func    127.9 / 81.1         3.4 / 6.0
-rclk2      1333      func    137.4 / 86.3         9.0 / 7.2
-rclk3      1333      func    160.3 / 98.7         12.2 / 6.4
-scan_clk   5000      shift   396.6 / 269.8        50.6 / 51.4
+core_clk   833       func    389.9 / 267.3        55.0 / 51.1
+rclk0      1333      func    156.9 / 93.9         5.9 / 7.0
+rclk1      1333      func    127.8 / 81.1         3.3 / 5.8
+rclk2      1333      func    137.0 / 86.1         9.0 / 7.1
+rclk3      1333      func    160.4 / 98.7         11.8 / 6.2
+scan_clk   5000      shift   397.3 / 269.8        59.7 / 52.6
 =========  ========  ======  ===================  ===================
 
 core_clk and scan_clk miss the requirements' 380 ps at the slow corner by
-9.8 and 16.6 ps (section 10). The SRAM clock pins arrive from 356.1 to
-383.6 ps at the slow corner on core_clk. The top must not balance its own
-core_clk registers to the block's insertion: the block's port budgets
-(section 6) count from the mean arrival at its port registers, and the
-Liberty models carry each port's clock latency.
+9.9 and 17.3 ps (section 10). Each SRAM clock pin has a buffer of its own,
+and the pins arrive from 338.1 to 365.6 ps at the slow corner on core_clk.
+The top must not balance its own core_clk registers to the block's
+insertion: the block's port budgets (section 6) count from the mean
+arrival at its port registers, and the Liberty models carry each port's
+clock latency.
 
 6 Port budgets
 ==============
@@ -218,6 +219,6 @@ given with -to, so their arcs to scan_out and to the register port's
 outputs are tighter than the constraints.
 
 The items still open are listed in signoff/pending and in the README:
-core_clk and scan_clk insertion at the slow corner (389.8 and 396.6 ps
+core_clk and scan_clk insertion at the slow corner (389.9 and 397.3 ps
 against 380 ps), and the cell count (177,097 synthesized cells against
 the planned 85,000).
