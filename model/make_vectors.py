@@ -143,8 +143,12 @@ RUNS = [
         ([clean(), clean(), Plan("burst")], [clean(), clean(), clean()])),
     Run(1, "workload_offset", [(DECODE, 0x106), (COMBINE[0], 0x00034409)],
         ([clean(), clean(), Plan("burst")], [clean(), clean(), clean()])),
+    # The bench holds the output until both third sectors have started, so
+    # the failing sector of actuator 0, marked 64 words after actuator 1's
+    # third sector, is decoded from the sixth slot.
     Run(2, "erased", [(CONTROL, 0x0F), (DECODE, 0x102), (COMBINE[0], 0x00034411)],
-        ([Plan("erased"), quick()], [Plan("zero_weights", combine=0x00030004), quick()])),
+        ([Plan("erased"), quick(), Plan("failing")], [Plan("zero_weights", combine=0x00030004), quick(), quick()]),
+        gaps=({1: GAP + 256}, {})),
     Run(3, "lane_reset", [(CONTROL, 0x0F)],
         ([clean(abort=sector.LANE_RESET, length=CUT_LENGTH), quick()],
          [clean(abort=sector.LANE_RESET, length=CUT_LENGTH), clean(abort=sector.DESKEW_SLIP, length=SLIP_LENGTH),
