@@ -1052,6 +1052,31 @@ module pasilla_ldpc_tb;
     for (int number = 0; number < 2; number++) marks[number] = lane_mark(2, number);
     wait_lane_index(2, marks[0] + (marks[1] - marks[0]) / 2);
     write_register(COMBINE1, combine_value[1]);
+    erased_sixth_slot();
+  endtask
+
+  // Output held from the first decoded transfer until both third sectors
+  // have started. The four earlier sectors then still hold their slots, so
+  // the failing sector of actuator 0, marked last, takes the sixth slot and
+  // is decoded from it.
+  localparam int HOLD_WORDS = 256;
+
+  task automatic erased_sixth_slot();
+    int marks [2];
+    marks[0] = lane_mark(2, 2);
+    marks[1] = lane_mark(0, 2);
+    if (marks[0] < 0 || marks[1] <= marks[0]) begin
+      fail("erased: lanes 0 and 2 need a third sector, marked later on lane 0");
+      return;
+    end
+    while (reset_beat_pending || !bm_valid) @(posedge core_clk);
+    ready_hold = 1'b1;
+    wait_lane_index(2, marks[0] + HOLD_WORDS);
+    wait_lane_index(0, marks[1] + HOLD_WORDS);
+    if (transfers_seen != 1)
+      fail($sformatf("erased: %0d sectors were sent while the output was held", transfers_seen - 1));
+    $display("HOLD %0.2f us output released, six sectors started and none sent", now_us());
+    ready_hold = 1'b0;
   endtask
 
   // Reset of one lane inside the sector that the model reports as lane reset
