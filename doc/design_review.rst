@@ -176,7 +176,8 @@ run that covers it. Test names are the testbench runs (``+test=NAME``).
      - The plan gives no place for the sector page tables and free list.
      - minor
      - Six sector slots with page tables in flops, counted at synthesis.
-     - first synthesis count
+     - first synthesis count; erased (all six slots in use, the last one
+       decoded)
    * - S3
      - The fakeram read data is undefined in a cycle after a cycle without
        a read.

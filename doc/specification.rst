@@ -530,6 +530,12 @@ iterations from the free pages (full_load_locator), and one sweeps the
 four lane clocks over 375 to 750 MHz for 50,000 core cycles while sectors
 are decoded (lane_sweep).
 
+The erased run holds bm_ready low from its first decoded sector until the
+third sectors of both actuators have started. Four sectors then wait in the
+block beside the two new ones, so all six sector slots are in use, and the
+failing sector that takes the sixth slot is decoded and compared with the
+model.
+
 The lane sweep applies only offsets 0 and 31 at a sector's mark. A run of
 its own, offset_sweep, streams 16 sectors on each actuator under the same
 lane-clock profile, and every offset from 0 to 31 stands in COMBINE at the
