@@ -1117,6 +1117,12 @@ module pasilla_ldpc_tb;
   // Actuator 1 starts at 375 MHz for the short pulse and then runs at
   // 750 MHz, since its aborted sector is cut short and the sector after it
   // only has to prove that the lanes are paired again.
+  //
+  // Lane 2 is reset 12 words after its mark (8 to 16 work at 375 MHz), while
+  // the detector's first windows are under way and no LLR group has left it.
+  // A group of those windows that still reached the LLR store would open a
+  // sector that was never paired, and later sectors would carry the wrong
+  // number.
   task automatic lane_reset_scenario();
     fork
       begin
@@ -1124,7 +1130,7 @@ module pasilla_ldpc_tb;
         park_lane(1);
       end
       begin
-        lane_reset_in_sector(2, 4.5, 200);
+        lane_reset_in_sector(2, 4.5, 12);
         wait_lane_edges(2, 32);
         set_lane_period(2, 1.3333);
         set_lane_period(3, 1.3333);
