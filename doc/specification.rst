@@ -530,6 +530,12 @@ iterations from the free pages (full_load_locator), and one sweeps the
 four lane clocks over 375 to 750 MHz for 50,000 core cycles while sectors
 are decoded (lane_sweep).
 
+The lane_reset run resets lane 1 200 words into a sector and lane 2 only
+12 words after its mark, when the detector has started the sector's
+first windows but has not yet sent an LLR group. No group of an aborted
+sector may reach the LLR store after the abort, so the later sectors of
+actuator 1 must carry the sector numbers of the model.
+
 The lane sweep applies only offsets 0 and 31 at a sector's mark. A run of
 its own, offset_sweep, streams 16 sectors on each actuator under the same
 lane-clock profile, and every offset from 0 to 31 stands in COMBINE at the
