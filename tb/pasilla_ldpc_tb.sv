@@ -1052,6 +1052,21 @@ module pasilla_ldpc_tb;
     for (int number = 0; number < 2; number++) marks[number] = lane_mark(2, number);
     wait_lane_index(2, marks[0] + (marks[1] - marks[0]) / 2);
     write_register(COMBINE1, combine_value[1]);
+    erased_no_admission();
+  endtask
+
+  // Once both failed sectors have been sent, BUDGET asks for 255 free pages,
+  // more than can be free while a sector waits in the store (202), so no
+  // iteration is admitted from then on. The quick sectors must still run
+  // their first decodes on the free iterations, although the first of them
+  // directly follows a locator round, which has none.
+  task automatic erased_no_admission();
+    while (!(record_done[0][0] && record_done[1][0])) @(posedge core_clk);
+    write_register(BUDGET, 32'h0000_15FF);
+    for (int lane = 0; lane < 4; lane += 2)
+      if (lane_mark(lane, 1) < 0 || lane_index(lane) >= lane_mark(lane, 1) + 9216)
+        fail($sformatf("erased: lane %0d finished its second sector before BUDGET was written", lane));
+    $display("BUDGET %0.2f us iteration_pages 255 before the quick sectors are stored", now_us());
   endtask
 
   // Reset of one lane inside the sector that the model reports as lane reset
