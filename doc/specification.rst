@@ -530,6 +530,13 @@ iterations from the free pages (full_load_locator), and one sweeps the
 four lane clocks over 375 to 750 MHz for 50,000 core cycles while sectors
 are decoded (lane_sweep).
 
+Once the two failed sectors of the erased run have been sent, the run writes
+BUDGET with an iteration_pages of 255, which the free pages never reach
+while a sector waits in the store. The two quick sectors that follow must
+still be decoded on the free iterations of their first decode, although the
+first of them starts right after a locator round, whose decode has no free
+iterations.
+
 The lane sweep applies only offsets 0 and 31 at a sector's mark. A run of
 its own, offset_sweep, streams 16 sectors on each actuator under the same
 lane-clock profile, and every offset from 0 to 31 stands in COMBINE at the
