@@ -107,10 +107,12 @@ module ldpc_decoder_tb;
   // Monitors
   // --------------------------------------------------------------------------
 
-  int cycle           = 0;
-  int last_word_cycle = -10;
-  int busy_cycles     = 0;
-  int errors          = 0;
+  int         cycle           = 0;
+  int         last_word_cycle = -10;
+  int         busy_cycles     = 0;
+  int         errors          = 0;
+  logic [2:0] accepted_slot   = 3'd0;
+  logic       accepted_erase  = 1'b0;
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
@@ -121,8 +123,13 @@ module ldpc_decoder_tb;
     if (busy) begin
       busy_cycles <= busy_cycles + 1;
     end
-    if (!rst && read_valid && read_slot != command_slot) begin
-      $display("ERROR read_slot %0d, expected %0d", read_slot, command_slot);
+    if (!rst && read_valid && read_slot != accepted_slot) begin
+      $display("ERROR read_slot %0d, expected %0d", read_slot, accepted_slot);
+      errors <= errors + 1;
+    end
+    if (!rst && read_valid && read_erase != accepted_erase) begin
+      $display("ERROR read_erase %0d in cycle %0d, the command was accepted with %0d", read_erase, cycle,
+               accepted_erase);
       errors <= errors + 1;
     end
     if (!rst && (hard_valid || group_valid)) begin
@@ -133,8 +140,8 @@ module ldpc_decoder_tb;
       last_word_cycle <= cycle;
     end
     if (!rst && hard_valid) begin
-      if (hard_slot != command_slot) begin
-        $display("ERROR hard_slot %0d, expected %0d", hard_slot, command_slot);
+      if (hard_slot != accepted_slot) begin
+        $display("ERROR hard_slot %0d, expected %0d", hard_slot, accepted_slot);
         errors <= errors + 1;
       end
       $fdisplay(results, "hard %0d %h", hard_pair, hard_bits);
@@ -154,7 +161,20 @@ module ldpc_decoder_tb;
 
   assign iteration_admit = (cycle - start_cycle) < admit_cycles;
 
-  // Inputs change on the falling edge, away from the registers' edge.
+  task automatic present(input logic [47:0] line);
+    command_op         = line[41:40];
+    command_slot       = line[38:36];
+    command_erase      = line[32];
+    command_limit      = line[31:28];
+    command_free       = line[27:24];
+    command_early_stop = line[20];
+    command_valid      = 1'b1;
+  endtask
+
+  // Inputs change on the falling edge, away from the registers' edge. Each
+  // command is followed at once by the next one, with command_valid high, so
+  // the fields change while the decoder is busy and the next command is
+  // accepted in the cycle of done_valid.
   initial begin
     command_valid      = 1'b0;
     command_op         = 2'd0;
@@ -174,23 +194,28 @@ module ldpc_decoder_tb;
     for (int index = 0; index < MAX_COMMANDS && commands[index] != '1; index++) begin
       logic [47:0] line;
       line = commands[index];
+      if (index == 0) begin
+        present(line);
+      end
 
-      active_case        = int'(line[47:44]);
-      command_op         = line[41:40];
-      command_slot       = line[38:36];
-      command_erase      = line[32];
-      command_limit      = line[31:28];
-      command_free       = line[27:24];
-      command_early_stop = line[20];
-      admit_cycles       = int'(line[15:0]);
-      command_valid      = 1'b1;
+      // Accept on the next rising edge
       while (!command_ready) begin
         @(negedge clk);
       end
-      start_cycle = cycle + 1;
-      start_busy  = busy_cycles;
+      active_case    = int'(line[47:44]);
+      admit_cycles   = int'(line[15:0]);
+      accepted_slot  = line[38:36];
+      accepted_erase = line[32];
+      start_cycle    = cycle + 1;
+      start_busy     = busy_cycles;
       @(negedge clk);
-      command_valid = 1'b0;
+
+      // Next command queued
+      if (index + 1 < MAX_COMMANDS && commands[index + 1] != '1) begin
+        present(commands[index + 1]);
+      end else begin
+        command_valid = 1'b0;
+      end
 
       while (!done_valid) begin
         @(negedge clk);
@@ -200,7 +225,6 @@ module ldpc_decoder_tb;
       end
       $fdisplay(results, "done %0d %0d %0d %0d %0d", index, done_iterations, done_converged, done_refused,
                 busy_cycles - start_busy);
-      repeat (3) @(negedge clk);
     end
 
     $fdisplay(results, "errors %0d", errors);
