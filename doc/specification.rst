@@ -537,6 +537,13 @@ still be decoded on the free iterations of their first decode, although the
 first of them starts right after a locator round, whose decode has no free
 iterations.
 
+The decoder's unit testbench (tests/unit/ldpc_decoder) presents each command,
+with command_valid high, as soon as the one before it has been accepted, so
+the command fields change while the decoder is busy. Every LLR read must
+carry the slot and erase flag of the accepted command, and every result must
+match the model. The block's locator changes the command fields only while
+the decoder is idle, so the bench cannot show this.
+
 The lane sweep applies only offsets 0 and 31 at a sector's mark. A run of
 its own, offset_sweep, streams 16 sectors on each actuator under the same
 lane-clock profile, and every offset from 0 to 31 stands in COMBINE at the

@@ -231,10 +231,12 @@ busy                out  1      level, for the busy counter
 test_enable         in   1      test_mode, to the test pin of the decoder's clock gates
 ==================  ===  =====  ===========================================================
 
-The decoder samples iteration_admit in the cycle in which it would issue
-the first read of an iteration that needs admission. A refused iteration
-ends the round with done_refused. An operation's done_valid comes after its
-last write-back, group sum or hard-decision word.
+The decoder takes the command fields in the cycle of the transfer. They may
+change while it is busy, for example to present the next command. The
+decoder samples iteration_admit in the cycle in which it would issue the
+first read of an iteration that needs admission. A refused iteration ends
+the round with done_refused. An operation's done_valid comes after its last
+write-back, group sum or hard-decision word.
 
 9 Defect locator (defect_locator)
 =================================
