@@ -304,6 +304,22 @@ ci:
 # Four-state reset simulation
 # ----------------------------------------------------------------------------
 
+.PHONY: proof-page-columns test-proof-page-columns
+
+# The word map's mutant that holds page[2] at 0 in the comparison of column 3
+# equals the design for every page that the pool can issue.
+proof-page-columns:
+	PROOF_BUILD=$(BUILD)/proof/page_columns scripts/prove_page_columns.sh
+
+# Without the column rule both proofs must find a counterexample.
+test-proof-page-columns:
+	@mkdir -p $(BUILD)/proof
+	PROOF_BUILD=$(BUILD)/proof/any_column scripts/prove_page_columns.sh --any-column \
+	  > $(BUILD)/proof/any_column.log 2>&1; test $$? -eq 1
+	@cat $(BUILD)/proof/any_column.log
+	test $$(grep -c "^PROOF FAIL" $(BUILD)/proof/any_column.log) -eq 2
+	@echo "both proofs fail without the column rule, as they should"
+
 .PHONY: xprop test-xprop
 
 XPROP_NETLIST ?= $(NETLIST)

@@ -44,6 +44,8 @@ function_steps() {
     done
     step lane-sweep-fails make test-lane-sweep
     step offset-sweep make test-offset-sweep
+    step proof-page-columns make proof-page-columns
+    step proof-page-columns-fails make test-proof-page-columns
 }
 
 # ============================================================================
@@ -105,7 +107,7 @@ order=(tools signoff-function model)
 for unit in tests/unit/*/run.sh; do
     order+=("unit-$(basename "$(dirname "$unit")")")
 done
-order+=(lane-sweep-fails offset-sweep synth place early floorplan-check floorplan-check-fails xprop xprop-fails final
+order+=(lane-sweep-fails offset-sweep proof-page-columns proof-page-columns-fails synth place early floorplan-check floorplan-check-fails xprop xprop-fails final
         route-drc route-slack route-check-fails handoff handoff-fails clock-report clock-report-fails
         gray-report gray-report-fails gray-record-fails equivalence floorplan-check-routed)
 
