@@ -71,8 +71,9 @@ SLIP_START = 200
 SLIP_WORDS = 80
 SLIP_LENGTH = 1600
 
-# The bench resets a lane 200 words after the mark, for up to 1 us, so a cut
-# sector keeps about 250 words after the reset ends. The gap after the sector
+# The bench resets lane 1 200 words after the mark and lane 2 12 words after
+# it, for up to 1 us, so a cut sector keeps at least about 250 words after the
+# reset ends. The gap after the sector
 # that the core reset cuts covers its one-iteration decode, 100 beats and the
 # reset, about 1.4 us, with 0.5 us to spare.
 CUT_LENGTH = 4800
