@@ -549,6 +549,15 @@ carry the slot and erase flag of the accepted command, and every result must
 match the model. The block's locator changes the command fields only while
 the decoder is idle, so the bench cannot show this.
 
+Pages are kept as {row, column}, with p = 7 row + column and the column 0
+to 6. Two proofs (``make proof-page-columns``, in CI) show that holding
+page[2] at 0 in the hard-decision word map's comparison for column 3
+changes none of the map's outputs for such a page, and that the page pool
+offers only such pages while every freed page is one. The page table and
+the hard-decision path store and pass pages unchanged, and no proof covers
+them. Without the column rule both proofs find a counterexample
+(``make test-proof-page-columns``).
+
 The lane sweep applies only offsets 0 and 31 at a sector's mark. A run of
 its own, offset_sweep, streams 16 sectors on each actuator under the same
 lane-clock profile, and every offset from 0 to 31 stands in COMBINE at the
