@@ -488,6 +488,7 @@ module llr_store_tb;
   int slot07;
   int slot14;
   int slot08;
+  int slot09;
   int block;
   int w;
   int unsigned seed = 0;
@@ -742,13 +743,44 @@ module llr_store_tb;
       release_slot_pages(s);
     expect_free(PAGES, 600);
 
+    // Once sector (1, 6) holds twelve pages, reads of sector (0, 10) keep
+    // two macros busy and its next block misses its write-out. The status
+    // must carry sector 6, and all twelve pages must come back.
+    $display("phase 9: missed write-out of actuator 1");
+    stream_sector(0, 10, 10, 32'h5555_0A0A ^ seed, -1, '0);
+    wait_ready(10, 400);
+    slot09 = slot_of(0, 10);
+    expect_free(PAGES - 96, 10);
+    fork
+      stream_sector(1, 6, 0, 32'h6C6C_1006 ^ seed, -1, '0);
+      begin
+        while (int'(free_pages) > PAGES - 96 - 12)
+          @(negedge clk);
+        read_slot    = 3'(slot09);
+        read_block   = 7'd40;
+        read_subword = 2'd1;
+        read_erase   = 1'b0;
+        while (status_list.size() < 8) begin
+          read_valid = 1'b1;
+          @(negedge clk);
+        end
+        read_valid = 1'b0;
+      end
+    join
+    repeat (50) @(negedge clk);
+    expect_status(7, 1, 6, 3);
+    expect_free(PAGES - 96, 400);
+    release_data(slot09);
+    release_slot_pages(slot09);
+    expect_free(PAGES, 400);
+
     repeat (20) @(negedge clk);
-    if (status_list.size() != 7)
-      fail($sformatf("%0d status-only results, expected 7", status_list.size()));
-    if (overrun_count != 5)
-      fail($sformatf("%0d overrun pulses, expected 5", overrun_count));
-    if (ready_list.size() != 9)
-      fail($sformatf("%0d ready sectors, expected 9", ready_list.size()));
+    if (status_list.size() != 8)
+      fail($sformatf("%0d status-only results, expected 8", status_list.size()));
+    if (overrun_count != 6)
+      fail($sformatf("%0d overrun pulses, expected 6", overrun_count));
+    if (ready_list.size() != 10)
+      fail($sformatf("%0d ready sectors, expected 10", ready_list.size()));
     if (read_expected.size() != 0)
       fail("decoder reads left unchecked");
     if (reads_checked < 7000)

@@ -10,8 +10,10 @@ work=${BUILD_DIR:-$root/build/unit/llr_store}
 cells=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell
 mkdir -p "$work"
 
-# The clock gates need the kit's sequential cell models.
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SPECIFYIGN \
+# The clock gates need the kit's sequential cell models. Function splitting
+# stays off, because Verilator 5.046 otherwise moves a fork of the test
+# sequence away from its sync variable and the C++ does not compile.
+verilator --binary --timing --assert -j 4 --output-split-cfuncs 0 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SPECIFYIGN \
   --timescale 1ns/1ps --top-module llr_store_tb -Mdir "$work" -o llr_store_tb \
   "$root"/rtl/llr_store_word_map.sv \
   "$root"/rtl/llr_store_page_table.sv \
