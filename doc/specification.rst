@@ -549,6 +549,17 @@ carry the slot and erase flag of the accepted command, and every result must
 match the model. The block's locator changes the command fields only while
 the decoder is idle, so the bench cannot show this.
 
+The LLR store's unit testbench (tests/unit/llr_store) makes both actuators
+miss a write-out. Decoder reads of one sub-word in every cycle keep two
+macros busy, so a word of a completed column block is still waiting when
+the next block overwrites its lanes. Actuator 0 misses three times, once in
+its first block and twice with a single word held back, and actuator 1
+misses after it has stored twelve blocks. Each miss must give one overrun
+status with the actuator and its sector number, and all pages of the sector
+must be freed. In the bench's runs no word is still waiting at lane 30 of
+the next block, while the earliest miss comes at lane 33, so only the unit
+testbench reaches this case.
+
 The lane sweep applies only offsets 0 and 31 at a sector's mark. A run of
 its own, offset_sweep, streams 16 sectors on each actuator under the same
 lane-clock profile, and every offset from 0 to 31 stands in COMBINE at the
