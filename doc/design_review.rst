@@ -12,7 +12,8 @@ Pasilla-LDPC design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second review of the plan and the work on the
-specification added the cases D1 to D4 and S1 to S3. Each row gives the
+specification added the cases D1 to D4 and S1 to S3, and the work on the
+tests added S4. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Test names are the testbench runs (``+test=NAME``).
 
@@ -184,3 +185,15 @@ run that covers it. Test names are the testbench runs (``+test=NAME``).
      - moderate
      - Every user registers read data in the cycle after the read.
      - gate-level runs
+   * - S4
+     - A word of a completed column block waits for an idle macro until
+       the next block reaches its lanes (a missed write-out), so a sector
+       that decodes well is dropped with status "overrun".
+     - moderate
+     - No fix, because the RTL is frozen. The word choice moves on in
+       every cycle, also when a hard-decision write takes the port, so a
+       word can lose its turn more than once. In the bench's runs at full
+       load the last waiting word of a block left at lane 29 or 30 at the
+       latest (two probe builds, not kept), against a miss at lane 33.
+     - llr_store unit testbench (both actuators miss; status and freed
+       pages checked)
