@@ -13,9 +13,8 @@ Pasilla-LDPC design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second review of the plan and the work on the
 specification added the cases D1 to D4 and S1 to S3, and the work on the
-tests added S4. Each row gives the
-failing case, its severity, the fix or the reason for none, and the test or
-run that covers it. Test names are the testbench runs (``+test=NAME``).
+tests added S4. Each row gives the failing case, its severity, the fix or
+the reason for none, and the test or run that covers it. Test names are the testbench runs (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
