@@ -1148,6 +1148,11 @@ module pasilla_ldpc_tb;
   // A group of those windows that still reached the LLR store would open a
   // sector that was never paired, and later sectors would carry the wrong
   // number.
+  //
+  // The lanes of actuator 1 start 400 ns late, so that the abort of lane 1 is
+  // reported first and the two of actuator 1 follow it.
+  localparam real ABORT_ORDER_NS = 400.0;
+
   task automatic lane_reset_scenario();
     fork
       begin
@@ -1885,6 +1890,10 @@ module pasilla_ldpc_tb;
     if (test_name == "workload_offset" || test_name == "full_load_locator") begin
       $display("START actuator 1 delayed by %0.1f ns", offset_delay());
       start_lanes(offset_delay());
+    end else if (test_name == "lane_reset") begin
+      fork
+        start_lanes(ABORT_ORDER_NS);
+      join_none
     end else begin
       start_lanes(0.0);
     end
