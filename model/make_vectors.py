@@ -71,11 +71,10 @@ SLIP_START = 200
 SLIP_WORDS = 80
 SLIP_LENGTH = 1600
 
-# The bench resets lane 1 200 words after the mark and lane 2 12 words after
-# it, for up to 1 us, so a cut sector keeps at least about 250 words after the
-# reset ends. The gap after the sector
-# that the core reset cuts covers its one-iteration decode, 100 beats and the
-# reset, about 1.4 us, with 0.5 us to spare.
+# The bench resets a lane 12 or 200 words after the mark, for up to 1 us, so
+# a cut sector keeps at least about 250 words after the reset ends. The gap
+# after the sector that the core reset cuts covers its one-iteration decode,
+# 100 beats and the reset, about 1.4 us, with 0.5 us to spare.
 CUT_LENGTH = 4800
 RESET_GAP = 5600
 SWEEP_TAIL = 49152
@@ -150,10 +149,14 @@ RUNS = [
     Run(2, "erased", [(CONTROL, 0x0F), (DECODE, 0x102), (COMBINE[0], 0x00034411)],
         ([Plan("erased"), quick(), Plan("failing")], [Plan("zero_weights", combine=0x00030004), quick(), quick()]),
         gaps=({1: GAP + 256}, {})),
+    # Every lane is reset inside one sector, lanes 0 and 3 in the sectors that
+    # follow the decoded ones, so that five status-only results pass through
+    # the block.
     Run(3, "lane_reset", [(CONTROL, 0x0F)],
-        ([clean(abort=sector.LANE_RESET, length=CUT_LENGTH), quick()],
+        ([clean(abort=sector.LANE_RESET, length=CUT_LENGTH), quick(),
+          clean(abort=sector.LANE_RESET, length=CUT_LENGTH)],
          [clean(abort=sector.LANE_RESET, length=CUT_LENGTH), clean(abort=sector.DESKEW_SLIP, length=SLIP_LENGTH),
-          quick()]),
+          quick(), clean(abort=sector.LANE_RESET, length=CUT_LENGTH)]),
         slip=1),
     Run(4, "core_reset", [(CONTROL, 0x0F)],
         ([clean(expected=False), quick(restart=True)], []),

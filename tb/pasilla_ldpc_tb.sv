@@ -1079,10 +1079,12 @@ module pasilla_ldpc_tb;
     ready_hold = 1'b0;
   endtask
 
-  // Reset of one lane inside the sector that the model reports as lane reset
-  task automatic lane_reset_in_sector(int lane, real width_ns, int offset_words);
+  // Reset of one lane inside a sector that the model reports as lane reset,
+  // the first such sector of the actuator unless told otherwise
+  task automatic lane_reset_in_sector(int lane, real width_ns, int offset_words, int skipped = 0);
     int actuator;
     int record;
+    int found;
     int sector;
     int mark;
     int start;
@@ -1091,12 +1093,15 @@ module pasilla_ldpc_tb;
 
     actuator = lane / 2;
     sector = -1;
+    found = 0;
     for (record = 0; record < record_count[actuator]; record++) begin
       head = record_head(actuator, record);
-      if (head[3:0] == 4'd4) begin
+      if (head[3:0] != 4'd4) continue;
+      if (found == skipped) begin
         sector = head[13:10];
         break;
       end
+      found++;
     end
     if (sector < 0) begin
       $display("NOTE no lane-reset result for actuator %0d, so lane %0d is reset after its stream", actuator, lane);
@@ -1150,7 +1155,9 @@ module pasilla_ldpc_tb;
   // number.
   //
   // The lanes of actuator 1 start 400 ns late, so that the abort of lane 1 is
-  // reported first and the two of actuator 1 follow it.
+  // reported first and two of actuator 1 follow it. With lanes 0 and 3 reset
+  // 200 words into the sectors after the decoded ones, the five status-only
+  // results pass through every entry of the block's abort queue.
   localparam real ABORT_ORDER_NS = 400.0;
 
   task automatic lane_reset_scenario();
@@ -1166,8 +1173,14 @@ module pasilla_ldpc_tb;
         set_lane_period(3, 1.3333);
         park_lane(2);
       end
-      lane_reset_idle(0, 5.0);
-      lane_reset_idle(3, 5.0);
+      begin
+        lane_reset_in_sector(0, 20.0, 200, 1);
+        lane_reset_idle(0, 5.0);
+      end
+      begin
+        lane_reset_in_sector(3, 20.0, 200, 1);
+        lane_reset_idle(3, 5.0);
+      end
     join_none
   endtask
 
