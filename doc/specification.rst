@@ -536,11 +536,16 @@ block beside the two new ones, so all six sector slots are in use, and the
 failing sector that takes the sixth slot is decoded and compared with the
 model.
 
-The lane_reset run resets lane 1 200 words into a sector and lane 2 only
-12 words after its mark, when the detector has started the sector's
-first windows but has not yet sent an LLR group. No group of an aborted
-sector may reach the LLR store after the abort, so the later sectors of
-actuator 1 must carry the sector numbers of the model.
+The lane_reset run resets every lane once inside a sector. Lane 1 is reset
+200 words into a sector and lane 2 only 12 words after its mark, when the
+detector has started the sector's first windows but has not yet sent an
+LLR group. No group of an aborted sector may reach the LLR store after the
+abort, so the later sectors of actuator 1 must carry the sector numbers of
+the model. Lanes 0 and 3 are reset 200 words into the sectors that follow
+the decoded ones, whose status-only results leave ahead of those decoded
+sectors. Actuator 1 starts 400 ns after actuator 0, so with the deskew slip
+of actuator 1 five aborts are reported in the order actuator 0, 1, 1, 0, 1,
+and each must carry the status of the model.
 
 The decoder's unit testbench (tests/unit/ldpc_decoder) presents each command,
 with command_valid high, as soon as the one before it has been accepted, so
