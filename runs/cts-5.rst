@@ -3,9 +3,9 @@
 .. Clock tree with gate copies, SRAM buffers and a faster scan spine
 .. ----------------------------------------------------------------------------
 
-==============================================================
+===============================================================
 Run cts-5: clock gate copies, SRAM leaf buffers, scan_clk spine
-==============================================================
+===============================================================
 
 1 Setting
 =========
@@ -107,7 +107,7 @@ is compared with route-3 below (slow corner, ps).
 Figure                 route-3          gate copies      corrected     corrected, CTS
 =====================  ===============  ===============  ============  ===============
 core_clk, skew         389.8, 50.6      394.0, 60.4      389.9, 55.0   365.2, 40.8
-scan_clk, skew         396.6, 51.4      401.0, 70.1      397.3, 59.7   388.0, 54.9
+scan_clk, skew         396.6, 50.6      401.0, 70.1      397.3, 59.7   388.0, 54.9
 SRAM pins on core_clk  356.1 to 383.6   up to 368.2      338.1 to      n/a
                                                          365.6
 func setup slow        +44.9            +45.5            +29.2         n/a
