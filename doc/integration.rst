@@ -23,7 +23,8 @@ run that made them; the runs are recorded in runs/.
 2 Outline and pins
 ==================
 
-The block's outline is given below (run route-3).
+The block's outline is given below (runs route-3 and signoff-7, which
+share it).
 
 ================  ========================================================
 Item              Value
@@ -72,8 +73,8 @@ M9       supply pins, straps 1.6 um wide at 21.6 um (VDD and VSS alternate)
 
 The top level connects to every M9 strap along its length. The block's
 own static drop, with ideal sources on its 14 M9 pin shapes of each rail,
-is 1.171% of VDD on VDD and 1.173% on VSS at 369.9 mW (sign-off run
-signoff-5, route-3 layout, typical corner, activity of the aligned
+is 1.161% of VDD on VDD and 1.193% on VSS at 369.6 mW (sign-off run
+signoff-7, cts-5 layout, typical corner, activity of the aligned
 workload run, SRAM power as stated in section 10). The requirements allow
 3% per rail for block and top together, since their drops add. The top
 level must therefore hold its own drop from the bumps to the block's M9
@@ -98,7 +99,8 @@ clock mux that selects scan_clk in shift mode. Insertion delay is the
 derated late arrival at the latest register or SRAM clock pin, counted
 from the port, and skew the spread of the arrivals over the clock's
 registers and SRAM pins. The figures below are from the extracted routed
-block (run cts-5, layout of commit c10ae69, ``make clock-report``), in ps.
+block (run cts-5, layout of commit c10ae69, ``make clock-report``, and
+the same figures in run signoff-7), in ps.
 
 =========  ========  ======  ===================  ===================
 Clock      Period    Mode    Insertion slow/fast  Skew slow/fast
@@ -174,7 +176,7 @@ output, so a chain passes its data inverted where it holds an odd number
 of inversions; the scan shift simulation lists each chain's polarity
 (``make scan-shift``: chains 0 to 3, 13, 22 and 31 inverted). A full load
 takes 2,625 shift cycles. The shift simulation of the routed netlist passes
-all 32 chains (run route-3 layout, commit b9d57a3). No ATPG patterns are
+all 32 chains (run signoff-7, cts-5 layout, commit 02af1b5). No ATPG patterns are
 delivered, and capture mode is not constrained.
 
 9 Hand-off views
