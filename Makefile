@@ -14,6 +14,7 @@
 #   xprop, scan-shift              four-state reset check and scan shift through every chain
 #   lane-sweep-report              lane-clock sweep bench run and its record in runs/
 #   offset-sweep                   bench run with every deskew offset at a mark, record in runs/
+#   proof-page-columns             the word map's surviving mutant against the design on every page
 #   equiv, equiv-final             equivalence of the synthesized and the routed netlist with the RTL
 #   picture, clock-picture         pictures of the placed and the routed block, and of its clock nets
 #   handoff                        hand-off views of the routed block with their manifest, build/handoff
