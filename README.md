@@ -26,48 +26,48 @@ frozen netlist in a 2:3 outline with the west edge long, at 58% starting
 utilization, gives a 304.884 x 455.220 um die (0.1388 mm2). The block is
 flat, so no timing across a hierarchy is needed.
 
-The sign-off command passes: the complete run signoff-6 on a clean checkout of
-commit 6b2e12a ended with SIGNOFF PASS in both modes (runs/signoff-6.rst), as did
-the run signoff-5 on the same layout before it. The block is nevertheless
-not signed off, because one of the project's own checks, the clock report,
-misses the requirements' insertion delay of 380 ps for core_clk and
-scan_clk at the slow corner, after four attempts. That row and the cell
-count stand in signoff/pending. Release 1.0 is this state (release notes in
-doc/). Each figure below names the commit and run that gave it; runs are
-recorded in [runs/](runs/runs.rst).
+The sign-off command passes: the complete run signoff-7 on a clean checkout
+of commit 02af1b5 ended with SIGNOFF PASS in both modes (runs/signoff-7.rst),
+as signoff-5 and signoff-6 did on the layout before it. The block is
+nevertheless not signed off, because one of the project's own checks, the
+clock report, misses the requirements' insertion delay of 380 ps for
+core_clk and scan_clk at the slow corner, after five attempts. That row and
+the cell count stand in signoff/pending. Release 1.1 is this state (release
+notes in doc/). Each figure below names the commit and run that gave it;
+runs are recorded in [runs/](runs/runs.rst).
 
 | Target | Goal | Result | Commit, run |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS in both modes, 28 checks passed, none failed | 6b2e12a, signoff-6 |
-| Sign-off of the same layout before | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | fafbae6, signoff-5 |
-| Testbench | every run passes | 12 of 12 runs pass (20 of 20 bench items) | 6b2e12a, signoff-6 |
-| Sector throughput | at most 7,372 cycles | 6,939 aligned, 7,157 half-offset | 6b2e12a, signoff-6 |
-| Locator rounds under full load | admitted from free pages, no data lost, other sectors within 7,372 cycles | round 1 admitted for 3 iterations and refused at the 4th (16 free pages, 18 needed), status budget (0x8532); no overrun; other sectors 7,181 cycles at most | 9d16acb, `scripts/bench.sh` (full_load_locator); passes in the bench check of signoff-6 |
-| Lane-clock sweep | 375 to 750 MHz, offsets 0 to 31, fills within 50,000 cycles, no overflow | every lane 374.95 to 750.19 MHz; fills 0 to 1 (WATER), writer side 3; overflow 0; 4 sectors equal to the model; offsets 0 and 31 applied at marks, 1 to 30 written during sectors; every offset 0 to 31 applied at a mark in the offset run, 32 sectors equal to the model | 6b2e12a, signoff-6 (`make lane-sweep-report`, runs/lane_sweep.rst); da07a15, `make offset-sweep` (runs/offset_sweep.rst) |
-| Mutants | 85% of all, 70% in control | 28 of 30, 17 of 20 | 6b2e12a, signoff-6 |
-| Coverage | 90% of lines and branches | 98.6% lines, 97.1% branches | 6b2e12a, signoff-6 |
-| Cell count | about 85,000 planned | 177,097 synthesized cells, 74,457 flops (open); planned size corrected to about 177,000 | 7bc63c2 RTL, route-3 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS in both modes, 28 checks passed, none failed, in 1 h 44 min | 02af1b5, signoff-7 |
+| Sign-off of the layout before | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (route-3 layout) | 6b2e12a, signoff-6 |
+| Testbench | every run passes | 12 of 12 runs pass (20 of 20 bench items), with the mutant tests | 5e63266, mut2 (runs/mutants-1.rst); 02af1b5, signoff-7 |
+| Sector throughput | at most 7,372 cycles | 6,939 aligned, 7,157 half-offset | 02af1b5, signoff-7 |
+| Locator rounds under full load | admitted from free pages, no data lost, other sectors within 7,372 cycles | round 1 admitted for 3 iterations and refused at the 4th (16 free pages, 18 needed), status budget (0x8532); no overrun; other sectors 7,181 cycles at most | 9d16acb, `scripts/bench.sh` (full_load_locator); passes in the bench check of signoff-7 |
+| Lane-clock sweep | 375 to 750 MHz, offsets 0 to 31, fills within 50,000 cycles, no overflow | every lane 374.95 to 750.19 MHz; fills 0 to 1 (WATER), writer side 3; overflow 0; 4 sectors equal to the model; every offset 0 to 31 applied at a mark in the offset run, 32 sectors equal to the model | 6b2e12a, signoff-6 (`make lane-sweep-report`, runs/lane_sweep.rst); da07a15, `make offset-sweep` (runs/offset_sweep.rst) |
+| Mutants | 85% of all, 70% in control | sign-off 29 of 30 and 18 of 20 (28 and 17 before the new tests); with the unit tests and a proof, 29 caught and 1 shown equal, 20 of 20 | 5e63266, mut2; 02af1b5, signoff-7 (before); runs/mutants-1.rst |
+| Coverage | 90% of lines and branches | 98.653% lines, 97.215% branches | 5e63266, mut2 |
+| Cell count | about 85,000 planned | 177,097 synthesized cells, 74,457 flops (open); planned size corrected to about 177,000 | 7bc63c2 RTL, signoff-7 |
 | CNU count | 32 to 128, throughput met | 96 | all |
 | Setup after placement, slow corner | -42 ps or better (5% of 833 ps) | -34.1 ps, TNS -660.5 ps | 51166f3, place-2 |
-| Starting utilization | 58% | 57.98% (65.1% with the tree, repairs and the ECO) | 6b2e12a, signoff-6 (`make signoff`) |
-| Outline | 2:3, west edge long, die at most 138,790 um2 | core 300.564 x 450.900 um, die 304.884 x 455.220 um (138,789 um2) | 6b2e12a, signoff-6 |
-| Router violations | none | 0 in route and ECO; sign-off routing 0 violations, opens or shorts | 6b2e12a, signoff-6 (`make signoff`) |
-| Setup, routed, extracted | positive in both modes | func +50.7 ps slow, +121.6 ps fast; shift +426.9 ps slow | 6b2e12a, signoff-6 |
-| Hold, routed, extracted | positive in both modes | func and shift +6.2 ps fast, +25.2 ps slow | 6b2e12a, signoff-6 |
-| Clock insertion delay | 380 ps or less | core_clk 389.8 ps slow (open), 267.6 ps fast; scan_clk 396.6 ps slow (open), 269.8 ps fast; rclk at most 160.3 ps | 6b2e12a, signoff-6 (`make signoff`); attempts in route-3 and cts-4 |
-| Clock skew | 60 ps or less | core_clk 50.6 ps slow, 51.4 ps fast; scan_clk 50.6 ps; rclk at most 12.2 ps | 6b2e12a, signoff-6 (`make signoff`) |
-| Gray buses | spread 200 ps, arrival 600 ps, both corners | worst spread 135.9 ps, worst bit 290.6 ps, both on the lane 2 read pointer at the slow corner | 6b2e12a, signoff-6 (`make gray-record`, runs/gray_report.rst) |
-| SLVT share | 35% or less | 1.43% (3,140 clock buffers of 219,109 cells) | 6b2e12a, signoff-6 (`make signoff`) |
-| Reserved M7 tracks | empty | empty (94,545 M7 shapes, none on a reserved track); LEF leaves all 1,588 open | 6b2e12a, signoff-6 (`make signoff`), `make handoff` |
-| Floorplan and scan targets | all checks pass | 18 of 18 on the routed DEF; 32 chains | 6b2e12a, `make signoff` |
-| Static IR drop | 3% per rail | 1.171% VDD, 1.173% VSS | 6b2e12a, signoff-6 |
-| Power | reported | 369.9 mW at TT on the aligned workload (estimate: SRAMs at the stated power) | 6b2e12a, signoff-6 |
-| DRC and LVS | no error beyond a stock block's | DRC 0 violations (258 rules, 286 of 1,426 windows); LVS pass | 6b2e12a, signoff-6 |
-| Scan shift through every chain | every chain shifts | 32 of 32 on the routed netlist, 74,447 scan flops, 2,925 shift cycles | 6b2e12a, `make signoff` |
-| Four-state reset check | no control output unknown | passes on RTL and synthesized netlist | 6b2e12a, `make signoff` |
-| Equivalence with the RTL | proved | routed netlist equivalent to the synthesized one; the sign-off's equiv and rtl pass | 6b2d6d4, CI trial (`make equiv-final`); 6b2e12a, signoff-6 |
-| Hand-off views | every view from the final database, checked | GDS, LEF, netlist, SPEF and functional Liberty at both corners, SDC of both modes; LEF check and model check pass (models are estimates, SRAMs typical only) | 6b2e12a, `make handoff` |
-| CI time | about 30 minutes | 29.7 minutes on a clean clone, beside a complete sign-off run: 32 steps passed, none failed, 1 open and listed (clock-report); the steps now run side by side | 6b2d6d4, local trial of `.ci/run` |
+| Starting utilization | 58% | 57.98% (65.0% with the tree, repairs and the ECO) | 02af1b5, signoff-7 |
+| Outline | 2:3, west edge long, die at most 138,790 um2 | core 300.564 x 450.900 um, die 304.884 x 455.220 um (138,789 um2) | 02af1b5, signoff-7 |
+| Router violations | none | 0 in route and ECO; sign-off routing 0 violations, opens or shorts | 02af1b5, signoff-7 |
+| Setup, routed, extracted | positive in both modes | func +34.9 ps slow, +142.5 ps fast; shift +403.2 ps slow | 02af1b5, signoff-7 |
+| Hold, routed, extracted | positive in both modes | func and shift +9.5 ps fast, +23.1 ps slow | 02af1b5, signoff-7 |
+| Clock insertion delay | 380 ps or less | core_clk 389.9 ps slow (open), 267.3 ps fast; scan_clk 397.3 ps slow (open), 269.8 ps fast; rclk at most 160.4 ps; SRAM clock pins 338.1 to 365.6 ps slow | 02af1b5, signoff-7 (`make signoff`); attempts in route-3, cts-4 and cts-5 |
+| Clock skew | 60 ps or less | core_clk 55.0 ps slow, 51.1 ps fast; scan_clk 59.7 ps slow, 52.6 ps fast; rclk at most 11.8 ps | 02af1b5, signoff-7 (`make signoff`) |
+| Gray buses | spread 200 ps, arrival 600 ps, both corners | worst spread 130.3 ps, worst bit 269.7 ps, both on the lane 2 read pointer at the slow corner | 02af1b5, signoff-7 (`make gray-record`, runs/gray_report.rst) |
+| SLVT share | 35% or less | 1.47% (3,196 of 217,629 cells) | 02af1b5, signoff-7 (`make signoff`) |
+| Reserved M7 tracks | empty | empty (92,587 M7 shapes, none on a reserved track); LEF leaves all 1,588 open | 02af1b5, signoff-7 (`make signoff`, `make handoff`) |
+| Floorplan and scan targets | all checks pass | 18 of 18 on the routed DEF; 32 chains | 02af1b5, signoff-7 |
+| Static IR drop | 3% per rail | 1.161% VDD, 1.193% VSS | 02af1b5, signoff-7 |
+| Power | reported | 369.6 mW at TT on the aligned workload (estimate: SRAMs at the stated power) | 02af1b5, signoff-7 |
+| DRC and LVS | no error beyond a stock block's | DRC 0 violations (258 rules, 286 of 1,426 windows); LVS pass | 02af1b5, signoff-7 |
+| Scan shift through every chain | every chain shifts | 32 of 32 on the routed netlist, 74,447 scan flops, 2,925 shift cycles | 02af1b5, signoff-7 |
+| Four-state reset check | no control output unknown | passes on RTL and synthesized netlist | 02af1b5, signoff-7 |
+| Equivalence with the RTL | proved | routed netlist equivalent to the synthesized one; the sign-off's equiv and rtl pass | 64ad15c, CI trial (`make equiv-final`); 02af1b5, signoff-7 |
+| Hand-off views | every view from the final database, checked | GDS, LEF, netlist, SPEF and functional Liberty at both corners, SDC of both modes; LEF check and model check pass (models are estimates, SRAMs typical only) | 02af1b5, signoff-7 (`make handoff`) |
+| CI time | about 30 minutes | 19 minutes on a clean clone: 35 steps passed, none failed, 1 open and listed (clock-report) | 64ad15c, local trial of `.ci/run` |
 
 Closed: the specification, interface, review, integration and release
 documents; the reference model with the code design and vectors; the full
@@ -78,21 +78,32 @@ trees, routing without violations, the hold ECO and the GDS at full size;
 setup and hold in both modes at all corners; the power grid and its drop;
 DRC and LVS; the Gray bus, route, floorplan, SLVT, scan shift and
 four-state checks; the equivalence proofs; a complete sign-off run that
-passes; the hand-off views with their manifest, the Gray bus record and
-the lane-clock sweep record; the offset run, in which every deskew offset
-from 0 to 31, not only 0 and 31, stands at the mark of a decoded sector
-equal to the model (runs/offset_sweep.rst).
+passes on the final layout; the hand-off views with their manifest, the
+Gray bus record and the lane-clock sweep record; the offset run, in which
+every deskew offset from 0 to 31 stands at the mark of a decoded sector
+equal to the model (runs/offset_sweep.rst); the five mutants that had
+survived, each answered by a bench run, a unit testbench or a proof
+(runs/mutants-1.rst).
 
-Open: core_clk's insertion delay is 9.8 ps and scan_clk's 16.6 ps over the
-target at the slow corner after four attempts, the latest registers being
-those below the large clock gates of the locator window and the LLR store;
-the cell count is about twice the requirements' estimate, set by the Q
-delay lines and the detectors that the throughput needs. Both rows stand
-in signoff/pending with their figures. The rtl check proves all but 48
-compare points (the deskew sample data), which rest on its random runs.
-Five mutants survive (listed in runs/signoff-5.rst). The functional
-constraints keep both the delays and the false paths of the scan ports,
-because each alone fails a check (runs/signoff-5.rst, section 3).
+Open: core_clk's insertion delay is 9.9 ps and scan_clk's 17.3 ps over the
+target at the slow corner after five attempts (runs/cts-5.rst): the tree
+is 8 to 11 cells deep, and the latest register sits behind a locator window
+clock gate whose subtree has weak buffers on long wires. The cell count is
+about twice the requirements' estimate, set by the Q delay lines and the
+detectors that the throughput needs. Both rows stand in signoff/pending
+with their figures. The rtl check proves all but 48 compare points (the
+deskew sample data), which rest on its random runs. Three mutants are
+still bench survivors in the sign-off's count: the word map's (shown equal
+on every page the pool issues; the page table and hard-decision path are
+not covered by that proof), the decoder's accept and the collector's drop
+flag (each caught only by a unit testbench). The lane_reset run's catch
+of the abort queue's index rests on the order of its aborts, which the
+bench does not check (runs/mutants-1.rst, section 4). A missed write-out
+in the LLR store would drop a good sector as overrun; the bench's runs
+leave a margin of three to four lanes (review table, row S4). The
+functional constraints keep both the delays and the false paths of the
+scan ports, because each alone fails a check (runs/signoff-5.rst, section
+3).
 
 ## Layout of the repository
 
@@ -124,9 +135,9 @@ The test command is
     make ci
 
 It runs the sign-off's lock, design, bench, mutants and coverage checks,
-the model's own tests and the unit tests, the flow at full size through
-GDS, `signoff run --early` on the placed DEF, the floorplan and scan
-check on the placed and the routed DEF, the four-state reset check, the
+the model's own tests, the unit tests, the offset run and the page-column
+proofs, the flow at full size through GDS, `signoff run --early` on the
+placed DEF, the floorplan and scan check on the placed and the routed DEF, the four-state reset check, the
 route, Gray and clock checks on the routed layout, the hand-off views and
 their checks, each own check on a bad input, and the equivalence of the
 routed netlist with the RTL. An own check that fails while
@@ -135,7 +146,7 @@ sign-off and the own checks, with the scan shift simulation, outside CI.
 The main targets are listed at the top of the Makefile. The function
 checks run beside the flow, the early sign-off beside the clock tree and
 routing, and the routed checks in two groups, with pinned thread counts.
-On a clean clone of commit 6b2d6d4, while a complete sign-off ran on the
-same machine, the CI steps took 29.7 minutes: 32 passed, none failed, and
+On a clean clone of commit 64ad15c, beside the own checks of run
+signoff-7, the CI steps took 19 minutes: 35 passed, none failed, and
 1 was open and listed (clock-report). The commits after it change records
 and documents only.
