@@ -1,17 +1,141 @@
 .. ----------------------------------------------------------------------------
 .. release_notes.rst
-.. Release notes of Pasilla-LDPC 1.0
+.. Release notes of Pasilla-LDPC 1.1 and 1.0
 .. ----------------------------------------------------------------------------
 
 ============================
-Pasilla-LDPC release 1.0
+Pasilla-LDPC release notes
 ============================
 
-1 Release
-=========
+1 Release 1.1
+=============
 
-Release 1.0 of ``pasilla_ldpc`` is the commit that holds these notes,
-tagged v1.0 where the repository keeps tags. Its RTL, testbench,
+1.1 Release
+-----------
+
+Release 1.1 of ``pasilla_ldpc`` is the commit that holds these notes,
+tagged v1.1 where the repository keeps tags. Its layout is that of commit
+02af1b5, whose clean checkout ran ``make signoff``, ``make handoff`` and
+``make gray-record`` in run signoff-7 (runs/signoff-7.rst). The commits
+after it add the tests and the proof for the surviving mutants, which
+change no layout input and were judged in run mut2 on commit 5e63266
+(runs/mutants-1.rst), and bring the records and documents to both runs.
+The RTL is unchanged since 1.0 (frozen as of commit 7bc63c2).
+
+The block is not signed off. The sign-off command passes (SIGNOFF PASS),
+and every own check passes except the clock report, which stays open with
+the cell count (section 1.4).
+
+1.2 Changes
+-----------
+
+The changes from release 1.0 are listed below with their reason.
+
+==============================  ==================================================
+Change                          Reason, commit and run
+==============================  ==================================================
+clock trees: each SRAM clock    fifth attempt at the 380 ps insertion target;
+pin on a leaf buffer of its     SRAM pins 18 ps earlier, scan_clk skew within
+own, a faster scan_clk spine    60 ps; insertion unchanged (c10ae69, cts-5);
+to the lane muxes, clock gate   gate copies tried and left out, because skew
+copies tried                    failed on the route (runs/cts-5.rst)
+clock report judges the SRAM    the requirements count every register and macro
+clock pins with the registers   clock pin (b4fced0)
+clock tree report and clock     the tree's levels and latest path, and a picture
+picture                         of the routed clock nets (b4fced0, d42297e)
+flow constraints: functional    the layout tool's log is free of the
+scan-port delays removed        replaced-delay warning (4768952)
+before the shift ones
+offset run                      every deskew offset 0 to 31 at the mark of a
+                                decoded sector (da07a15, runs/offset_sweep.rst)
+erased run fills all six        catches the page table's slot 5 read mutant
+sector slots                    (c70a8af, mut2)
+lane_reset run: lane 2 reset    catches the detector's drain flag and the abort
+12 words after its mark, five   queue's index (3cd2088, 7c72889, aeae100, mut2)
+aborts in one run
+decoder and LLR store unit      catch the decoder's accept and the collector's
+testbenches                     drop flag, which no bench run reaches (734c94b,
+                                c92d9a3)
+page-column proofs              show the word map's mutant equal on every page
+                                that the pool issues (6b3cde7)
+==============================  ==================================================
+
+The targets ``make clock-tree-report``, ``make clock-picture``, ``make
+offset-sweep`` and ``make proof-page-columns`` are new. The contents and
+the other targets are those of release 1.0 (sections 2.2 and 2.3).
+
+1.3 Results
+-----------
+
+The main results of run signoff-7 on commit 02af1b5, and of run mut2 for
+the bench, mutants and coverage, are listed below. The README's table
+gives every target with its run.
+
+==============================  ============================================
+Item                            Result
+==============================  ============================================
+sign-off command                SIGNOFF PASS, 28 checks passed, both modes
+own checks of ``make signoff``  route, Gray, floorplan, four-state reset and
+                                scan shift (32 chains) pass; clock report
+                                open
+setup, both modes               func +34.9 ps at the slow corner, shift
+                                +403.2 ps
+hold, both modes                +9.5 ps at the fast corner
+clock insertion, slow corner    core_clk 389.9 ps, scan_clk 397.3 ps (380
+                                ps required, open)
+clock skew, slow corner         core_clk 55.0 ps, scan_clk 59.7 ps (60 ps
+                                allowed)
+Gray buses                      worst bit 269.7 ps (600 allowed), worst
+                                spread 130.3 ps (200 allowed)
+static IR drop                  1.161% VDD, 1.193% VSS (3% allowed)
+power                           369.6 mW at the typical corner (estimate)
+DRC, LVS, routing               0 violations, LVS pass, 0 opens or shorts
+die                             304.884 x 455.220 um, 138,789 um2
+cells                           177,097 synthesized, 217,629 placed
+bench (mut2)                    12 of 12 runs pass
+mutants (mut2)                  29 of 30, 18 of 20 in control (28 and 17
+                                in signoff-7, before the new tests)
+coverage (mut2)                 98.653% lines, 97.215% branches
+==============================  ============================================
+
+1.4 Open items
+--------------
+
+Two rows stand in signoff/pending, each with its figure and cause.
+
+- clock-report: core_clk's insertion delay is 389.9 ps and scan_clk's
+  397.3 ps at the slow corner against 380 ps, after five attempts (runs
+  route-3, cts-4 and cts-5). The tree is 8 to 11 cells deep at 25 to 45
+  ps a cell, and the latest register sits behind a locator window clock
+  gate whose subtree has weak buffers on long wires. Barring the smallest
+  buffers from the inner levels and giving long clock nets the upper
+  layers is the next step.
+- cell-count: 177,097 synthesized cells against the requirements' estimate
+  of about 85,000, set by the Q delay lines of the 96 CNUs and the two
+  detectors that the throughput needs.
+
+The following are known and listed, not open rows. Three mutants remain
+bench survivors in the sign-off's count: the word map's, shown equal by a
+proof that does not cover the page table and the hard-decision path, and
+the decoder's accept and the collector's drop flag, which only unit
+testbenches catch. The lane_reset run's catch of the abort queue's index
+rests on the order of its aborts. A missed write-out in the LLR store
+would drop a good sector as overrun, and the bench's runs leave a margin
+of three to four lanes (review table, row S4). The rtl check proves all
+but 48 compare points, which rest on random cycles. The SRAMs have only a
+typical timing view, so the timing models, the paths through the SRAMs,
+the power and the IR drop are estimates. The scan ports keep both delays
+and false paths in functional mode, and the GDS carries filler cells and
+no metal density fill.
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
+
+Release 1.0 of ``pasilla_ldpc`` is commit b3456f0, tagged v1.0 where the
+repository keeps tags. Its RTL, testbench,
 constraints, flow and sign-off configuration are those of commit 6b2e12a,
 whose clean checkout ran ``make signoff`` and ``make handoff`` in run
 signoff-6 (runs/signoff-6.rst). The commits after it change the CI script
@@ -20,10 +144,10 @@ documents.
 
 The block is not signed off. The sign-off command passes (SIGNOFF PASS),
 and every own check passes except the clock report, which stays open with
-the cell count (section 5).
+the cell count (section 2.5).
 
-2 Contents
-==========
+2.2 Contents
+------------
 
 The release holds the items below.
 
@@ -49,8 +173,8 @@ The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are not
 committed. ``make handoff`` builds them from the final database into
 build/handoff/, with a manifest.
 
-3 Rebuilding the results
-========================
+2.3 Rebuilding the results
+--------------------------
 
 Every result is rebuilt from a clean checkout with the installed tools
 (README, section Tools). The targets are listed below.
@@ -70,8 +194,8 @@ Target                       Result
 ``scripts/bench.sh``         every bench run on the RTL
 ===========================  ==================================================
 
-4 Results
-=========
+2.4 Results
+-----------
 
 The main results of run signoff-6 on commit 6b2e12a are listed below. The
 README's table gives every target with its run.
@@ -97,8 +221,8 @@ cells                           177,097 synthesized, 219,109 placed
 ==============================  ============================================
 
 
-5 Open items
-============
+2.5 Open items
+--------------
 
 Two rows stand in signoff/pending, each with its figure and cause.
 
