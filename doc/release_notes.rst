@@ -107,10 +107,11 @@ Two rows stand in signoff/pending, each with its figure and cause.
   397.3 ps at the slow corner against 380 ps, after five attempts (runs
   route-3, cts-4 and cts-5). The tree is 8 to 11 cells deep at 25 to 45
   ps a cell, and the latest register sits behind a locator window clock
-  gate whose subtree has weak buffers on long wires. A later trial with
-  the clock nets above the leaves on M5 to M7 made that path slower (405.0
-  ps, runs/cts-5.rst, section 6). Barring the smallest buffers from the
-  gated subtrees' inner levels is the next step.
+  gate whose subtree has weak buffers on long wires. Three later trials
+  made the tree later (runs/cts-5.rst, section 6): the clock nets above
+  the leaves on M5 to M7 (405.0 ps), and buffer lists from BUFx4 or BUFx5
+  (399.3 and 401.5 ps). A shallower tree, with the large gates' subtrees
+  rebuilt by region, is what remains.
 - cell-count: 177,097 synthesized cells against the requirements' estimate
   of about 85,000, set by the Q delay lines of the 96 CNUs and the two
   detectors that the throughput needs.

@@ -148,37 +148,43 @@ BUFx4 from the tree's inner levels, or give clock nets longer than 60 um
 the M5 to M7 layers, and copy the locator window's gates by region alone.
 The SRAM buffers and the scan spine stay in the flow (commit c10ae69).
 
-6 Later trial: clock nets on the upper layers
-=============================================
+6 Later trials: upper layers and no small buffers
+=================================================
 
-After the release run signoff-7, the other next change was tried on the
-same flow: a hook before global routing set the clock nets above the
-leaves to M5 to M7 (``set_routing_layers -signal M2-M7 -clock M5-M7``),
-whose wires have about half the resistance of M2 to M4. The clock tree
-stage was the same database (md5 f1d51825), and the trial was taken
-through routing, the ECO and the GDS, then judged with the clock report,
-the tree report and the route check (slow corner, ps).
+After the release run signoff-7, the two next changes of section 5 were
+tried on the same flow, each in a clean build of its own, and judged on
+the extracted route with the clock report, the tree report and the route
+check (slow corner, ps):
 
-==============================  ===============  ===============
-Figure                          corrected run    upper layers
-==============================  ===============  ===============
-core_clk insertion, skew        389.9, 55.0      405.0, 66.5
-scan_clk insertion, skew        397.3, 59.7      412.5, 75.7
-core_clk ungated registers,     352.4, 374.0     355.1, 372.7
-median and 99%
-core_clk gated registers,       358.2, 380.2     359.4, 379.5
-median and 99%
-func setup slow, hold fast      +29.2, +9.5      +20.1, +9.2
-global route overflow           416 edges        385 edges
-==============================  ===============  ===============
+* upper layers: a hook before global routing set the clock nets above the
+  leaves to M5 to M7 (``set_routing_layers -signal M2-M7 -clock M5-M7``),
+  whose wires have about half the resistance of M2 to M4. The clock tree
+  stage was the same database (md5 f1d51825).
+* no BUFx2 or BUFx3: the tree builder's buffer list started at BUFx4.
+* no BUFx2 to BUFx4f: the list started at BUFx5.
 
-The bulk of the tree moved by 3 ps at most, but the latest register is
-the same one behind the locator window gate, and the net from that gate's
-first buffer (BUFx6f) to the BUFx2 leaf buffer 131 um away took 91.0 ps
-in place of 76.4 ps. On the upper layers this long net, driven by small
-cells at both ends, became slower, and skew failed at both corners. The
-trial was not taken into the flow. The limit stays the weak buffers on
-the long nets inside the gated subtrees.
+========================  =============  =============  =============  =============
+Figure                    corrected run  upper layers   from BUFx4     from BUFx5
+========================  =============  =============  =============  =============
+core_clk insertion, skew  389.9, 55.0    405.0, 66.5    399.3, 63.4    401.5, 59.6
+scan_clk insertion, skew  397.3, 59.7    412.5, 75.7    406.6, 74.0    408.7, 63.2
+rclk0, rclk2 insertion    156.9, 137.0   155.8, 137.4   158.1, 137.8   168.9, 155.9
+core_clk ungated median   352.4, 374.0   355.1, 372.7   n/a            n/a
+and 99%
+func setup slow           +29.2          +20.1          +35.0          +23.8
+func hold fast            +9.5           +9.2           +8.0           +9.1
+========================  =============  =============  =============  =============
+
+On the upper layers the bulk of the tree moved by 3 ps at most, but the
+latest register is the same one behind the locator window gate, and the
+net from that gate's first buffer (BUFx6f) to the BUFx2 leaf buffer 131
+um away took 91.0 ps in place of 76.4 ps, so skew failed at both corners.
+Without the small buffers the latest register moved (to the locator
+window's quad_last, and to the output unit's skid_data with the list from
+BUFx5), and even the lane clocks, whose trees are short, ended later: the
+larger leaf buffers load the levels above them, as the stronger root and
+tree buffers did in section 3. None of the three was taken into the flow.
+The limit stays the depth of the tree and the gated subtrees' long nets.
 
 7 Not checked
 =============

@@ -88,9 +88,10 @@ survived, each answered by a bench run, a unit testbench or a proof
 Open: core_clk's insertion delay is 9.9 ps and scan_clk's 17.3 ps over the
 target at the slow corner after five attempts (runs/cts-5.rst): the tree
 is 8 to 11 cells deep, and the latest register sits behind a locator window
-clock gate whose subtree has weak buffers on long wires. A later trial
-with the clock nets above the leaves on M5 to M7 made that path slower
-(405.0 ps) and was left out. The cell count is
+clock gate whose subtree has weak buffers on long wires. Three later
+trials made the tree later and were left out: the clock nets above the
+leaves on M5 to M7 (405.0 ps), and buffer lists from BUFx4 or BUFx5
+(399.3 and 401.5 ps). The cell count is
 about twice the requirements' estimate, set by the Q delay lines and the
 detectors that the throughput needs. Both rows stand in signoff/pending
 with their figures. The rtl check proves all but 48 compare points (the
