@@ -151,5 +151,5 @@ checks run beside the flow, the early sign-off beside the clock tree and
 routing, and the routed checks in two groups, with pinned thread counts.
 On a clean clone of commit 64ad15c, beside the own checks of run
 signoff-7, the CI steps took 19 minutes: 35 passed, none failed, and
-1 was open and listed (clock-report). The commits after it change records
-and documents only.
+1 was open and listed (clock-report). The commits after it change records,
+documents, the open items' text and a comment of the Makefile.
