@@ -9,7 +9,11 @@
 #   check-floorplan-routed         floorplan check on the routed DEF
 #   route-drc, route-slack         router violations and extracted slacks of the routed block
 #   gray-report, clock-report      Gray pointer buses and clock trees
-#   clock-tree-report              levels, gate groups and latest path of core_clk and scan_clk
+#   clock-tree-report              levels, gate groups and latest paths of core_clk and scan_clk
+#   clock-cells                    delay of each clock buffer and inverter against its load
+#   cts-cell-trial                 lane clock trees of buffers and of inverters, their cells' delays
+#   clock-polarity                 each clock pin sees its clock's own polarity; the clock cells
+#   clock-power                    power, count and area of the clock network, after signoff
 #   gray-record                    Gray bus record of the routed block, runs/gray_report.rst
 #   xprop, scan-shift              four-state reset check and scan shift through every chain
 #   lane-sweep-report              lane-clock sweep bench run and its record in runs/
@@ -162,9 +166,19 @@ $(eval $(call layout_stage,5_1_grt,4_1_cts))
 $(eval $(call layout_stage,5_2_route,5_1_grt))
 $(eval $(call layout_stage,5_3_fillcell,5_2_route,,do-5_route.sdc))
 
+# Clock tree repair on the routed database, at the slow corner alone
+$(SUMS)/5_3_clock.sum: $(RESULTS)/5_3_fillcell.odb $(CLOCK_REPAIR_SCRIPT) flow/scripts/clock_eco.tcl flow/constraints/flow.sdc \
+	$(CONSTRAINTS) $(FLOW_SETTINGS) FORCE
+	$(refresh_sum)
+
+$(RESULTS)/5_3_clock.odb: $(SUMS)/5_3_clock.sum
+	echo "source $(abspath flow/constraints/func.sdc)" > $(RESULTS)/5_3_clock_func.sdc
+	$(ORFS) run CORNERS=slow RUN_SCRIPT=$(abspath $(CLOCK_REPAIR_SCRIPT)) RUN_LOG_NAME_STEM=5_3_clock > /dev/null
+	@grep -h '^clock_repair' $(BUILD)/logs/asap7/$(DESIGN_NAME)/base/5_3_clock.log | grep -v 'changed:\|added:\|removed:' || true
+
 # Hold repair on the routed database, which then stands as 5_route.odb for
 # the final stages.
-$(SUMS)/5_4_eco.sum: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_hold.tcl flow/constraints/flow.sdc $(CONSTRAINTS) $(FLOW_SETTINGS) FORCE
+$(SUMS)/5_4_eco.sum: $(RESULTS)/5_3_clock.odb flow/scripts/eco_hold.tcl flow/constraints/flow.sdc $(CONSTRAINTS) $(FLOW_SETTINGS) FORCE
 	$(refresh_sum)
 
 $(RESULTS)/5_4_eco.odb: $(SUMS)/5_4_eco.sum
@@ -423,7 +437,7 @@ test-offset-sweep:
 # Gray pointer and clock tree reports
 # ----------------------------------------------------------------------------
 
-.PHONY: gray-report gray-record clock-report clock-tree-report test-gray-report test-gray-record test-clock-report
+.PHONY: gray-report gray-record clock-report clock-tree-report clock-cells clock-power test-clock-power cts-cell-trial clock-polarity test-clock-polarity test-gray-report test-gray-record test-clock-report
 
 REPORT_ODB     ?= $(if $(wildcard $(RESULTS)/6_final.odb),$(RESULTS)/6_final.odb,$(RESULTS)/4_1_cts.odb)
 REPORT_CORNERS := $(shell sed -n 's/^export CORNERS *= *//p' flow/config.mk)
@@ -506,6 +520,83 @@ clock-tree-report:
 	    LOG_DIR=$(abspath $(CLOCK_TREE_DIR)) RUN_LOG_NAME_STEM=$${clock}_slow > /dev/null || exit 1; \
 	  sed -n '/^levels/,/^gates/p' $(CLOCK_TREE_DIR)/$${clock}_slow.txt; \
 	done
+
+# A short trial of the tree builder on the placed database: the four lane
+# clock trees built with buffers alone and with inverters alone, and the
+# delay of each of their cells against its load, slow corner
+CELL_TRIAL_DIR ?= $(REPORTS)/cell_trial
+
+define cell_trial
+	@mkdir -p $(CELL_TRIAL_DIR)
+	TRIAL_CELLS='$(2)' TRIAL_ODB=$(abspath $(CELL_TRIAL_DIR))/$(1).odb \
+	$(ORFS) run CORNERS=slow NUM_CORES=$(REPORT_THREADS) RUN_SCRIPT=$(abspath $(CELL_TRIAL_SCRIPT)) \
+	  LOG_DIR=$(abspath $(CELL_TRIAL_DIR)) RUN_LOG_NAME_STEM=$(1) > /dev/null
+	$(MAKE) --no-print-directory clock-cells REPORT_ODB=$(CELL_TRIAL_DIR)/$(1).odb CLOCK_TREE_DIR=$(CELL_TRIAL_DIR)/$(1) REPORT_PROPAGATED=1
+
+endef
+
+cts-cell-trial: $(RESULTS)/3_6_place_repair_timing.odb
+	$(call cell_trial,buffers,$(CTS_BUFFERS))
+	$(call cell_trial,inverters,$(CTS_INVERTERS))
+	@grep -h -A6 'Latency\|latency$$' $(CELL_TRIAL_DIR)/buffers.log $(CELL_TRIAL_DIR)/inverters.log | grep -v 'network latency' || true
+
+# Polarity at every clock pin of the routed block, and the clock cells
+CLOCK_POLARITY ?= $(REPORTS)/clock_polarity.txt
+
+define polarity_session
+	@mkdir -p $(dir $(1))
+	REPORT_ODB=$(abspath $(REPORT_ODB)) REPORT_OUT=$(abspath $(1)) POLARITY_TEST_INVERT=$(2) \
+	$(ORFS) run NUM_CORES=$(REPORT_THREADS) RUN_SCRIPT=$(abspath flow/scripts/clock_polarity.tcl) \
+	  LOG_DIR=$(abspath $(dir $(1))) RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) > /dev/null
+endef
+
+clock-polarity:
+	$(call polarity_session,$(CLOCK_POLARITY),0)
+	@grep -E '^(count|FAIL|clock-polarity)' $(CLOCK_POLARITY)
+	@grep -q '^clock-polarity: PASS' $(CLOCK_POLARITY)
+
+# An inverter put before one register's clock pin must fail the check.
+test-clock-polarity:
+	$(call polarity_session,$(BUILD)/tests/clock_polarity_bad.txt,1)
+	grep -q '^FAIL core_clk inverted at ' $(BUILD)/tests/clock_polarity_bad.txt
+	grep -q '^clock-polarity: FAIL' $(BUILD)/tests/clock_polarity_bad.txt
+	@echo "test-clock-polarity: the check fails on an inverted clock pin, as it must"
+
+# Power of the clock network on the sign-off's workload, typical corner,
+# from the power of each instance that the sign-off's power check writes,
+# with the count and area of the clock cells
+SIGNOFF_OUT   ?= $(BUILD)/signoff_full
+CLOCK_POWER   ?= $(REPORTS)/clock_power.txt
+POWER_TABLE   ?= $(SIGNOFF_OUT)/power/instances.tsv
+CLOCK_POWER_LABEL ?= $(shell git rev-parse --short HEAD)
+
+clock-power: clock-polarity
+	python3 scripts/clock_power.py --out $(CLOCK_POWER) $(CLOCK_POWER_LABEL) $(POWER_TABLE) $(CLOCK_POLARITY)
+
+# A power table that lacks a clock cell, and a cut polarity report, must
+# fail the table.
+test-clock-power: clock-polarity
+	@mkdir -p $(BUILD)/tests
+	grep -v "^$$(sed -n 's/^cell \([^ ]*\) .*/\1/p' $(CLOCK_POLARITY) | head -1)[[:space:]]" $(POWER_TABLE) > $(BUILD)/tests/power_missing.tsv
+	! python3 scripts/clock_power.py --out $(BUILD)/tests/clock_power_bad.txt bad $(BUILD)/tests/power_missing.tsv $(CLOCK_POLARITY) \
+	  > $(BUILD)/tests/clock_power_bad.log 2>&1
+	grep -q "clock cells have no power" $(BUILD)/tests/clock_power_bad.log
+	sed '/^clock-polarity:/d' $(CLOCK_POLARITY) > $(BUILD)/tests/polarity_cut.txt
+	! python3 scripts/clock_power.py --out $(BUILD)/tests/clock_power_bad.txt bad $(POWER_TABLE) $(BUILD)/tests/polarity_cut.txt \
+	  > $(BUILD)/tests/clock_power_cut.log 2>&1
+	grep -q "the report did not finish" $(BUILD)/tests/clock_power_cut.log
+	@echo "test-clock-power: the table fails on a missing cell and on a cut report, as it must"
+
+# Delay of every clock buffer and inverter against its load, slow corner,
+# func mode, for the database in REPORT_ODB
+clock-cells:
+	@mkdir -p $(CLOCK_TREE_DIR)
+	REPORT_PROPAGATED=$(REPORT_PROPAGATED) REPORT_ODB=$(abspath $(REPORT_ODB)) REPORT_MODE=func REPORT_CORNER=slow \
+	REPORT_SDC=$(abspath flow/constraints)/func.sdc REPORT_OUT=$(abspath $(CLOCK_TREE_DIR))/cells_slow.txt \
+	$(ORFS) run NUM_CORES=$(REPORT_THREADS) RUN_SCRIPT=$(abspath flow/scripts/clock_cells.tcl) \
+	  LOG_DIR=$(abspath $(CLOCK_TREE_DIR)) RUN_LOG_NAME_STEM=cells_slow > /dev/null
+	python3 flow/scripts/clock_cells_table.py $(CLOCK_TREE_DIR)/cells_slow.txt $(CLOCK_TREE_DIR)/cells_table.txt
+	@cat $(CLOCK_TREE_DIR)/cells_table.txt
 
 # Bounds far under the measured figures and a fifth lane must fail the
 # Gray report, and so must a session cut off before its end.
@@ -789,11 +880,12 @@ test-handoff: $(HANDOFF)/manifest.txt
 # writes its figures to runs/signoff.csv. Every step runs, an own check that
 # fails while signoff/pending lists it counts as open, and the target fails
 # if anything else failed.
-SIGNOFF_CHECKS = route-drc route-slack gray-report clock-report check-floorplan-routed xprop scan-shift
+SIGNOFF_CHECKS = route-drc route-slack gray-report clock-report clock-polarity clock-power check-floorplan-routed \
+	xprop scan-shift equiv-final
 
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml -j 4 --record --out $(BUILD)/signoff_full || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml -j 4 --record --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; \
 	  elif grep -q "^$$check[[:space:]]" signoff/pending; then echo "OPEN  $$check, listed in signoff/pending"; \

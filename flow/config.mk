@@ -82,6 +82,27 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SDC_FILE           = $(FLOW_DIR)/constraints/func.sdc
 
+# The scan_clk padding aims this much later than its target on the
+# estimate, for what the route adds to the core tree beyond the spine
+# (run cts-5).
+export SCAN_ROUTED_OFFSET_PS = 30
+
+# ----------------------------------------------------------------------------
+# Clock tree repair
+# ----------------------------------------------------------------------------
+
+# On the routed database, at the slow corner, a clock that ends later than
+# 370 ps or has more than 50 ps of skew gets the tree repair. The flow's
+# own upsizing then works on core_clk and scan_clk, for up to 200 tries
+# and down to 360 ps at most, and keeps a change that brings the clock's
+# latest pin 0.3 ps earlier or more.
+export CLOCK_REPAIR_LATE_PS = 370
+export CLOCK_REPAIR_SKEW_PS = 50
+export CLOCK_ECO_CLOCKS     = core_clk scan_clk
+export CLOCK_ECO_ROUNDS     = 200
+export CLOCK_ECO_TARGET_PS  = 360
+export CLOCK_ECO_GAIN_PS    = 0.3
+
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------

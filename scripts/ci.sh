@@ -66,6 +66,8 @@ routed_steps() {
     {
         step clock-report make clock-report
         step clock-report-fails make test-clock-report
+        step clock-polarity make clock-polarity
+        step clock-polarity-fails make test-clock-polarity
         step gray-report make gray-report
         step gray-report-fails make test-gray-report
         step gray-record-fails make test-gray-record
@@ -109,6 +111,7 @@ for unit in tests/unit/*/run.sh; do
 done
 order+=(lane-sweep-fails offset-sweep proof-page-columns proof-page-columns-fails synth place early floorplan-check floorplan-check-fails xprop xprop-fails final
         route-drc route-slack route-check-fails handoff handoff-fails clock-report clock-report-fails
+        clock-polarity clock-polarity-fails
         gray-report gray-report-fails gray-record-fails equivalence floorplan-check-routed)
 
 passed=0

@@ -148,37 +148,136 @@ foreach entry [lsort -integer -decreasing -index 0 $big] {
 }
 
 # ----------------------------------------------------------------------------
-# Latest path
+# Budget of the latest paths
 # ----------------------------------------------------------------------------
 
-# Back from the latest sink through its drivers to the port, each clock
-# cell's input with its place and late latency.
-lassign $latest late pin_name inst
-puts $out "\nlatest sink $pin_name [format %.1f $late] ps"
-set path {}
-set net [[$inst findITerm [expr {[[$inst getMaster] isBlock] ? {clk} : {CLK}}]] getNet]
-while {$net ne "NULL"} {
-    set driver "NULL"
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+# Wire of a net in microns, with its length on each layer. A routed net is
+# measured on its wire; an unrouted one by the half perimeter of its pins.
+proc net_wire {net} {
+    set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        set xs {}
+        set ys {}
+        foreach pin [$net getITerms] {
+            lassign [$pin getAvgXY] found x y
+            if {$found} { lappend xs $x; lappend ys $y }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+        }
+        if {[llength $xs] < 2} { return [list 0.0 "hpwl"] }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set length [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $micron}]
+        return [list $length "hpwl"]
     }
-    if {$driver eq "NULL"} break
-    # A clock gate passes the clock from CLK, never from its enables.
-    set input "NULL"
-    foreach pin [$driver getITerms] {
-        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
-        if {[cell_kind $driver] eq "gate" && [[$pin getMTerm] getName] ne "CLK"} continue
-        set name "[$driver getName]/[[$pin getMTerm] getName]"
-        if {[late_latency $name] ne ""} { set input $pin; break }
+    set layers {}
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} continue
+        set layer [[$shape getTechLayer] getName]
+        set dx [$shape getDX]
+        set dy [$shape getDY]
+        set length [expr {($dx > $dy ? $dx - $dy : $dy - $dx) / $micron}]
+        dict set layers $layer [expr {[dict exists $layers $layer] ? [dict get $layers $layer] + $length : $length}]
     }
-    if {$input eq "NULL"} break
-    set box [$driver getBBox]
-    set name "[$driver getName]/[[$input getMTerm] getName]"
-    set fanout [expr {[llength [[output_net $driver] getITerms]] - 1}]
-    lappend path [format "  %-45s %-22s (%6.1f, %6.1f) fanout %4d %7.1f" $name [[$driver getMaster] getName] \
-        [expr {[$box xCenter] / $micron}] [expr {[$box yCenter] / $micron}] $fanout [late_latency $name]]
-    set net [$input getNet]
+    set total 0.0
+    set text {}
+    foreach layer [lsort [dict keys $layers]] {
+        set total [expr {$total + [dict get $layers $layer]}]
+        lappend text [format "%s:%.0f" $layer [dict get $layers $layer]]
+    }
+    return [list $total [join $text ,]]
 }
-foreach line [lreverse $path] { puts $out $line }
+
+# Back from a sink through its drivers to the port: for each clock cell its
+# input pin, cell, place, fanout and late latency at the input, the delay
+# of the stage (to the next cell's input or the sink) and the wire that the
+# stage drives.
+proc latest_path {out title inst} {
+    set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set sink_pin "[$inst getName]/[expr {[[$inst getMaster] isBlock] ? {clk} : {CLK}}]"
+    set sink_late [late_latency $sink_pin]
+    puts $out "\n$title $sink_pin [format %.1f $sink_late] ps"
+    puts $out "  input pin, cell, place (um), fanout, latency at the input, stage delay (ps), wire driven (um, by layer)"
+    set path {}
+    set next_late $sink_late
+    set net [[$inst findITerm [expr {[[$inst getMaster] isBlock] ? {clk} : {CLK}}]] getNet]
+    while {$net ne "NULL"} {
+        set driver "NULL"
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq "NULL"} {
+            if {[llength [$net getBTerms]]} {
+                lassign [net_wire $net] length layers
+                lappend path [format "  %-45s %-22s %-16s %11s %7.1f %6.1f %6.1f %s" "port [$net getName]" port "" "" \
+                    0.0 $next_late $length $layers]
+            }
+            break
+        }
+        # A clock gate passes the clock from CLK, never from its enables.
+        set input "NULL"
+        foreach pin [$driver getITerms] {
+            if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+            if {[cell_kind $driver] eq "gate" && [[$pin getMTerm] getName] ne "CLK"} continue
+            set name "[$driver getName]/[[$pin getMTerm] getName]"
+            if {[late_latency $name] ne ""} { set input $pin; break }
+        }
+        if {$input eq "NULL"} break
+        set box [$driver getBBox]
+        set name "[$driver getName]/[[$input getMTerm] getName]"
+        set fanout [expr {[llength [[output_net $driver] getITerms]] - 1}]
+        set late [late_latency $name]
+        lassign [net_wire $net] length layers
+        lappend path [format "  %-45s %-22s (%6.1f, %6.1f) fanout %4d %7.1f %6.1f %6.1f %s" $name \
+            [[$driver getMaster] getName] [expr {[$box xCenter] / $micron}] [expr {[$box yCenter] / $micron}] \
+            $fanout $late [expr {$next_late - $late}] $length $layers]
+        set next_late $late
+        set net [$input getNet]
+    }
+    foreach line [lreverse $path] { puts $out $line }
+}
+
+# The latest register, as before, and the latest macro clock pin
+lassign $latest late pin_name inst
+latest_path $out "latest sink" $inst
+set latest_macro {-1 none none}
+foreach entry $sinks {
+    lassign $entry inst level gate
+    if {![[$inst getMaster] isBlock]} continue
+    set late [late_latency "[$inst getName]/clk"]
+    if {$late ne "" && $late > [lindex $latest_macro 0]} { set latest_macro [list $late [$inst getName] $inst] }
+}
+if {[lindex $latest_macro 2] ne "none"} {
+    latest_path $out "latest macro" [lindex $latest_macro 2]
+} else {
+    puts $out "\nlatest macro none"
+}
+
+# ----------------------------------------------------------------------------
+# Clock cells
+# ----------------------------------------------------------------------------
+
+# Count and area of the cells of this clock's network: tree buffers and
+# inverters, clock gates and clock muxes, by the walk above.
+set cell_count {}
+set cell_area {}
+foreach entry $cells {
+    lassign $entry inst level kind
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / $micron / $micron}]
+    dict incr cell_count $kind
+    dict set cell_area $kind [expr {[dict exists $cell_area $kind] ? [dict get $cell_area $kind] + $area : $area}]
+}
+puts $out "\nclock cells: kind, count, area (um2)"
+foreach kind [lsort [dict keys $cell_count]] {
+    puts $out [format "cells %-8s %6d %9.2f" $kind [dict get $cell_count $kind] [dict get $cell_area $kind]]
+}
 puts $out "end"
 close $out

@@ -5,8 +5,14 @@
 
 set block [ord::get_db_block]
 
+# Buffers and inverters of the tree
+proc is_tree_cell {inst} {
+    set name [[$inst getMaster] getName]
+    return [expr {[string match BUF* $name] || [string match INV* $name]}]
+}
+
 proc clock_buffer_output {inst} {
-    if {![string match BUF* [[$inst getMaster] getName]]} { return "NULL" }
+    if {![is_tree_cell $inst]} { return "NULL" }
     foreach pin [$inst getITerms] {
         if {[$pin isOutputSignal]} { return [$pin getNet] }
     }
@@ -14,13 +20,14 @@ proc clock_buffer_output {inst} {
 }
 
 # The builder may copy a clock mux and feed each copy from its own buffers,
-# so copies are found by the sources of their inputs, behind the buffers.
+# so copies are found by the sources of their inputs, behind the buffers
+# and inverters.
 proc net_source {net} {
     while {1} {
         set driver "NULL"
         foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver [$pin getInst] } }
         if {$driver eq "NULL"} { return [$net getName] }
-        if {![string match BUF* [[$driver getMaster] getName]]} { return [$driver getName] }
+        if {![is_tree_cell $driver]} { return [$driver getName] }
         foreach pin [$driver getITerms] { if {[$pin isInputSignal]} { set net [$pin getNet] } }
     }
 }
@@ -60,8 +67,11 @@ proc root_copies {root} {
 # net it left. A macro's clock pin weighs as much as some 40 flops, and on a
 # shared leaf it ended 80 ps after the leaf's input, about 30 ps after the
 # latest register. The pin therefore gets a buffer of its own beside its
-# macro, fed from the net that feeds that leaf's driver.
+# macro, fed from the net that feeds that leaf's driver. Where that driver
+# is an inverter, the pin's own cell is an inverter too, so that the pin
+# sees the leaf's polarity, which is the clock's own.
 set sram_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set sram_inverter [[ord::get_db] findMaster $::env(CTS_SRAM_INVERTER)]
 set used_leaves {}
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name root_name
@@ -98,8 +108,10 @@ foreach entry $::sram_clock_pins {
     dict set used_leaves [$best getName] 1
 
     set feed "NULL"
+    set master $sram_buffer
     foreach driver [$best getITerms] {
         if {![$driver isOutputSignal]} continue
+        if {[string match INV* [[[$driver getInst] getMaster] getName]]} { set master $sram_inverter }
         foreach input [[$driver getInst] getITerms] {
             if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set feed [$input getNet] }
         }
@@ -107,7 +119,7 @@ foreach entry $::sram_clock_pins {
     if {$feed eq "NULL"} { error "No net feeds the leaf [$best getName]" }
 
     set name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} $inst_name _]"
-    set buffer [odb::dbInst_create $block $sram_buffer $name]
+    set buffer [odb::dbInst_create $block $master $name]
     set buffer_net [odb::dbNet_create $block "${name}_net"]
     $buffer_net setSigType CLOCK
     foreach terminal [$buffer getITerms] {
@@ -119,15 +131,16 @@ foreach entry $::sram_clock_pins {
     $pin connect $buffer_net
     $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED
-    puts [format "%s/clk on %s, fed from %s, %.1f um from the leaf's driver" $inst_name $name [$feed getName] \
+    puts [format "%s/clk on %s (%s), fed from %s, %.1f um from the leaf's driver" $inst_name $name \
+        [$master getName] [$feed getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 global_connect
 
 # Trunk rule
 
-# Clock nets that drive only buffers of the tree are the trunk. They are
-# routed at double width and spacing.
+# Clock nets that drive only buffers and inverters of the tree are the
+# trunk. They are routed at double width and spacing.
 set trunk_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue

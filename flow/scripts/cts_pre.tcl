@@ -31,16 +31,18 @@ foreach name {u_core_clock_mux.u_cell u_lane_clock_mux_0.u_cell u_lane_clock_mux
     [$block findInst $name] setPlacementStatus FIRM
 }
 
-# SLVT clock buffers
+# SLVT clock cells
 
 # The layout bars SLVT cells, and the tree builder applies that list after
-# this hook. The tree alone may use SLVT buffers, which are about 15% faster
-# than LVT at the slow corner, so the list here names every other SLVT cell.
+# this hook. The tree alone may use SLVT buffers and inverters, which are
+# about 15% faster than LVT at the slow corner, so the list here names
+# every other SLVT cell. The cells that the tree is built of are those of
+# the tree builder's list (CTS_CELLS).
 set slvt_barred {}
 foreach cell [get_lib_cells *_ASAP7_75t_SL] {
-    if {![string match BUF* [get_name $cell]]} { lappend slvt_barred [get_name $cell] }
+    if {[get_name $cell] ni $::env(CTS_CELLS)} { lappend slvt_barred [get_name $cell] }
 }
-unset_dont_use [get_lib_cells BUF*_ASAP7_75t_SL]
+foreach cell $::env(CTS_CELLS) { unset_dont_use [get_lib_cells $cell] }
 set ::env(DONT_USE_CELLS) [concat [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) *_ASAP7_75t_SL] $slvt_barred]
 
 # Trunk rule

@@ -11,7 +11,7 @@
 # frees test_mode and scan_en, so that shift-mode hold is repaired too.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
-load_design 5_3_fillcell.odb 5_4_eco_func.sdc
+load_design 5_3_clock.odb 5_4_eco_func.sdc
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)

@@ -42,8 +42,9 @@ dict for {net_name count} $net_pins {
 }
 
 # Port budgets count from the mean clock arrival at the registers, which
-# the SDC's helper measures only once it knows that the tree is built.
-if {2 * $tree_driven > [llength $register_clock_pins]} {
+# the SDC's helper measures only once it knows that the tree is built. A
+# trial that builds some trees alone (REPORT_PROPAGATED) propagates them.
+if {2 * $tree_driven > [llength $register_clock_pins] || ([info exists ::env(REPORT_PROPAGATED)] && $::env(REPORT_PROPAGATED) eq "1")} {
     set clock_state propagated
     set ::clock_tree_built 1
 } else {
@@ -58,6 +59,13 @@ if {$clock_state eq "propagated"} {
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
+
+# Estimates from placement or global routes follow the layout tool's
+# setting for them (ESTIMATE_TCL), the same one that the clock tree stage
+# uses, so that a report on that stage's database is what the stage saw.
+if {[info exists ::env(ESTIMATE_TCL)] && $::env(ESTIMATE_TCL) ne ""} {
+    source $::env(ESTIMATE_TCL)
+}
 
 set wired 0
 set guided 0

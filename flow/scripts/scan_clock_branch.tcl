@@ -170,7 +170,7 @@ set core_arrival [rise_arrival [inst_pin $core_mux B1] scan_clk]
 # first buffer that brings it within half a step of its target. On the
 # routed block the core tree ends about 20 ps later than this estimate says
 # and the spine about 15 ps earlier, so every target carries 30 ps more.
-set routed_offset 30.0
+set routed_offset [expr {[info exists ::env(SCAN_ROUTED_OFFSET_PS)] ? $::env(SCAN_ROUTED_OFFSET_PS) : 30.0}]
 foreach lane {0 1 2 3} mux $lane_muxes pin $lane_pins latency $lane_latency {
     set target [expr {$core_arrival + $core_latency - $latency + $routed_offset}]
     lassign [$mux getLocation] x y
