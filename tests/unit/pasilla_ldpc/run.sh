@@ -12,7 +12,7 @@ build=${BUILD_DIR:-$root/build/unit/pasilla_ldpc}
 cd "$root"
 mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 models=(tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv)
-cells=("${FLOW_HOME:?FLOW_HOME must point at the flow scripts}"/platforms/asap7/verilog/stdcell/*.v)
+cells=("${FLOW_HOME:-/opt/orfs/flow}"/platforms/asap7/verilog/stdcell/*.v)
 
 mkdir -p "$build"
 
