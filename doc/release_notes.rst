@@ -1,16 +1,128 @@
 .. ----------------------------------------------------------------------------
 .. release_notes.rst
-.. Release notes of Pasilla-LDPC 1.1 and 1.0
+.. Release notes of Pasilla-LDPC 1.2, 1.1 and 1.0
 .. ----------------------------------------------------------------------------
 
 ============================
 Pasilla-LDPC release notes
 ============================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Release
+-----------
+
+Release 1.2 of ``pasilla_ldpc`` is the commit that holds these notes,
+tagged v1.2 where the repository keeps tags. Its layout is that of commit
+d2f1cef, whose clean checkout ran ``make signoff``, ``make handoff`` and
+``make gray-record`` in run signoff-8 (runs/signoff-8.rst). The commits
+after it bring the records and documents to that run, add the tools'
+notes, and give two unit tests a default for FLOW_HOME (6f013d1, whose
+clean clone passed CI with 37 steps, 1 open and listed); they change no
+layout input. The RTL is unchanged since 1.0
+(frozen as of commit 7bc63c2), and the testbench is locked: ``signoff
+lock`` passes, and no bench item failed.
+
+The block is not signed off. The sign-off command passes (SIGNOFF PASS),
+and every own check passes except the clock report, which stays open
+with the cell count (section 1.4).
+
+1.2 Changes
+-----------
+
+The changes from release 1.1 are listed below with their reason.
+
+==============================  ==================================================
+Change                          Reason, commit and run
+==============================  ==================================================
+clock repair stage on the       sixth attempt at the 380 ps insertion target:
+routed database, between fill   grows the tree cells of the longest stages on the
+and the hold ECO                latest paths; core_clk and scan_clk 5.0 ps
+                                earlier, skew 49.9 and 54.7 ps (d2f1cef, cts-6)
+budget of the latest paths in   each stage's delay, cell and wire by layer, for
+the clock tree report           the latest register and SRAM pin (d2f1cef)
+clock cell trial and delay of   inverter levels cost 5 to 12 ps less than buffer
+each clock cell against its     levels at the same load; whole trees with
+load                            inverters ended later, so the list stays that of
+                                buffers (d2f1cef, cts-6)
+estimate for reports on the     within 1.9 ps (core_clk) and 6.0 ps (scan_clk)
+clock tree stage                of the route for the cts-5 tree (ed9e061, cts-6)
+clock polarity check, with a    every register, SRAM and clock gate clock pin
+failing test, in CI             sees its clock's own polarity (d2f1cef)
+clock power table               the clock network's power, count and area from
+                                the sign-off's power of each instance (d2f1cef)
+clock stage handles inverters   an SRAM clock pin under an inverting leaf gets an
+                                inverter, and the trunk rule and mux tracing
+                                pass inverters (d2f1cef)
+==============================  ==================================================
+
+The targets ``make clock-polarity``, ``make clock-power``, ``make
+clock-cells`` and ``make cts-cell-trial`` are new, and ``make signoff``
+now runs the polarity check, the clock power table and ``make
+equiv-final`` among its own checks. The contents and the other targets
+are those of release 1.1 (section 2.2) and 1.0 (sections 3.2 and 3.3).
+
+1.3 Results
+-----------
+
+The main results of run signoff-8 on commit d2f1cef are listed below. The
+README's table gives every target with its run.
+
+==============================  ============================================
+Item                            Result
+==============================  ============================================
+sign-off command                SIGNOFF PASS, 28 checks passed, both modes
+own checks of ``make signoff``  route, Gray, clock polarity, clock power,
+                                floorplan, four-state reset, scan shift (32
+                                chains) and routed equivalence pass; clock
+                                report open
+setup, both modes               func +34.9 ps at the slow corner, shift
+                                +403.2 ps
+hold, both modes                +9.5 ps at the fast corner
+clock insertion, slow corner    core_clk 384.9 ps, scan_clk 392.3 ps (380
+                                ps required, open; 389.9 and 397.3 in 1.1)
+clock skew, slow corner         core_clk 49.9 ps, scan_clk 54.7 ps (60 ps
+                                allowed)
+clock network power             29.81 mW of 270.65 mW of cells at TT, as in
+                                1.1
+Gray buses                      worst bit 269.7 ps (600 allowed), worst
+                                spread 130.3 ps (200 allowed)
+static IR drop                  1.162% VDD, 1.199% VSS (3% allowed)
+power                           369.7 mW at the typical corner (estimate)
+DRC, LVS, routing               0 violations, LVS pass, 0 opens or shorts
+die                             304.884 x 455.220 um, 138,789 um2
+cells                           177,097 synthesized, 217,627 placed
+bench                           12 of 12 runs pass
+mutants                         29 of 30, 18 of 20 in control
+coverage                        98.653% lines, 97.215% branches
+==============================  ============================================
+
+1.4 Open items
+--------------
+
+Two rows stand in signoff/pending, each with its figure and cause.
+
+- clock-report: core_clk's insertion delay is 384.9 ps and scan_clk's
+  392.3 ps at the slow corner against 380 ps, after six attempts (runs
+  route-3, cts-4, cts-5 and cts-6). The stage that limits the tree is the
+  locator window's ICGx1 clock gates, each driving one buffer on up to 306
+  um of wire to registers spread over 250 um (76.6 ps), after 224 ps of
+  mux and trunk. Copies of those gates near their registers, or a gate
+  cell that drives a subtree of its own, are what remains (runs/cts-6.rst,
+  section 9).
+- cell-count: 177,097 synthesized cells against the requirements' estimate
+  of about 85,000, set by the Q delay lines of the 96 CNUs and the two
+  detectors that the throughput needs.
+
+The weaknesses listed for release 1.1 (section 2.4) stand unchanged. The
+estimate for reports matches the route for the cts-5 tree but read 15 ps
+early on another tree (runs/cts-6.rst, section 4).
+
+2 Release 1.1
+=============
+
+2.1 Release
 -----------
 
 Release 1.1 of ``pasilla_ldpc`` is the commit that holds these notes,
@@ -24,9 +136,9 @@ The RTL is unchanged since 1.0 (frozen as of commit 7bc63c2).
 
 The block is not signed off. The sign-off command passes (SIGNOFF PASS),
 and every own check passes except the clock report, which stays open with
-the cell count (section 1.4).
+the cell count (section 2.4).
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes from release 1.0 are listed below with their reason.
@@ -62,9 +174,9 @@ page-column proofs              show the word map's mutant equal on every page
 
 The targets ``make clock-tree-report``, ``make clock-picture``, ``make
 offset-sweep`` and ``make proof-page-columns`` are new. The contents and
-the other targets are those of release 1.0 (sections 2.2 and 2.3).
+the other targets are those of release 1.0 (sections 3.2 and 3.3).
 
-1.3 Results
+2.3 Results
 -----------
 
 The main results of run signoff-7 on commit 02af1b5, and of run mut2 for
@@ -98,7 +210,7 @@ mutants (mut2)                  29 of 30, 18 of 20 in control (28 and 17
 coverage (mut2)                 98.653% lines, 97.215% branches
 ==============================  ============================================
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Two rows stand in signoff/pending, each with its figure and cause.
@@ -130,10 +242,10 @@ the power and the IR drop are estimates. The scan ports keep both delays
 and false paths in functional mode, and the GDS carries filler cells and
 no metal density fill.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of ``pasilla_ldpc`` is commit b3456f0, tagged v1.0 where the
@@ -146,9 +258,9 @@ documents.
 
 The block is not signed off. The sign-off command passes (SIGNOFF PASS),
 and every own check passes except the clock report, which stays open with
-the cell count (section 2.5).
+the cell count (section 3.5).
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The release holds the items below.
@@ -175,7 +287,7 @@ The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are not
 committed. ``make handoff`` builds them from the final database into
 build/handoff/, with a manifest.
 
-2.3 Rebuilding the results
+3.3 Rebuilding the results
 --------------------------
 
 Every result is rebuilt from a clean checkout with the installed tools
@@ -196,7 +308,7 @@ Target                       Result
 ``scripts/bench.sh``         every bench run on the RTL
 ===========================  ==================================================
 
-2.4 Results
+3.4 Results
 -----------
 
 The main results of run signoff-6 on commit 6b2e12a are listed below. The
@@ -223,7 +335,7 @@ cells                           177,097 synthesized, 219,109 placed
 ==============================  ============================================
 
 
-2.5 Open items
+3.5 Open items
 --------------
 
 Two rows stand in signoff/pending, each with its figure and cause.

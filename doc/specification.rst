@@ -611,7 +611,10 @@ hold on the routed database with extracted wires. Each clock tree starts at
 its clock mux. The SRAM clock pins are taken off before the tree is built
 and join a register leaf next to their macro afterwards, so that the
 macros share the latency of the registers around them. The trunk nets of
-the trees carry a rule of double width and spacing.
+the trees carry a rule of double width and spacing. On the routed
+database, before the hold ECO, a clock repair stage grows the tree cells
+of the longest stages on the latest clock paths where a clock ends later
+than 370 ps or has more than 50 ps of skew at the slow corner.
 
 The targets that the sign-off command does not measure are held by the
 block's own checks, listed below.
@@ -624,6 +627,10 @@ Gray report                    each of the 8 pointer buses within 200 ps bit to
                                slow and fast corners
 clock report                   insertion delay 380 ps and skew 60 ps for every
                                clock and mode, at both corners
+clock polarity                 every register, SRAM and clock gate clock pin
+                               sees its clock's own polarity
+clock power                    the clock network's power, count and area on
+                               the sign-off's workload, reported
 route checks                   no router violation; no negative extracted slack
                                in either mode at either corner
 floorplan check                utilization, outline, macro orientation, pins,
