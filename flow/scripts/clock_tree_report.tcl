@@ -195,29 +195,52 @@ proc net_wire {net} {
     return [list $total [join $text ,]]
 }
 
-# Back from a sink through its drivers to the port: for each clock cell its
-# input pin, cell, place, fanout and late latency at the input, the delay
-# of the stage (to the next cell's input or the sink) and the wire that the
-# stage drives.
-proc latest_path {out title inst} {
+# Place of a pin or port in microns
+proc pin_place {pin} {
     set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    set sink_pin "[$inst getName]/[expr {[[$inst getMaster] isBlock] ? {clk} : {CLK}}]"
+    lassign [$pin getAvgXY] found x y
+    if {!$found} {
+        set box [[$pin getInst] getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
+    }
+    return [list [expr {$x / $micron}] [expr {$y / $micron}]]
+}
+
+# Root of the clock: the centre of its port
+set port_box [[lindex [$port_net getBTerms] 0] getBBox]
+set ::root_place [list [expr {[$port_box xCenter] / $micron}] [expr {[$port_box yCenter] / $micron}]]
+
+# Back from a sink through its drivers to the port. Each stage is a clock
+# cell: its input pin, cell, place, fanout, late latency at its input and
+# at its output, the delay of the cell (input to output) and of the wire
+# behind it (output to the next cell's input or the sink), the distance
+# from its output to that next pin (Manhattan, um) and the wire of the net
+# that it drives (um, by layer). The path's length is the sum of those
+# distances, from the port to the sink, against the sink's Manhattan
+# distance from the root. Returns {late cells length distance celldelay
+# wiredelay stages}, each stage as a list.
+proc path_stages {inst} {
+    set is_macro [[$inst getMaster] isBlock]
+    set sink_term [$inst findITerm [expr {$is_macro ? {clk} : {CLK}}]]
+    set sink_pin "[$inst getName]/[expr {$is_macro ? {clk} : {CLK}}]"
     set sink_late [late_latency $sink_pin]
-    puts $out "\n$title $sink_pin [format %.1f $sink_late] ps"
-    puts $out "  input pin, cell, place (um), fanout, latency at the input, stage delay (ps), wire driven (um, by layer)"
-    set path {}
+    set stages {}
     set next_late $sink_late
-    set net [[$inst findITerm [expr {[[$inst getMaster] isBlock] ? {clk} : {CLK}}]] getNet]
+    set next_place [pin_place $sink_term]
+    set net [$sink_term getNet]
     while {$net ne "NULL"} {
         set driver "NULL"
+        set driver_pin "NULL"
         foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+            if {[$pin isOutputSignal]} { set driver [$pin getInst]; set driver_pin $pin }
         }
+        lassign [net_wire $net] length layers
         if {$driver eq "NULL"} {
             if {[llength [$net getBTerms]]} {
-                lassign [net_wire $net] length layers
-                lappend path [format "  %-45s %-22s %-16s %11s %7.1f %6.1f %6.1f %s" "port [$net getName]" port "" "" \
-                    0.0 $next_late $length $layers]
+                lassign $::root_place x y
+                set hop [expr {abs($x - [lindex $next_place 0]) + abs($y - [lindex $next_place 1])}]
+                lappend stages [list "port [$net getName]" port $x $y "" 0.0 0.0 0.0 $next_late $hop $length $layers]
             }
             break
         }
@@ -230,18 +253,60 @@ proc latest_path {out title inst} {
             if {[late_latency $name] ne ""} { set input $pin; break }
         }
         if {$input eq "NULL"} break
-        set box [$driver getBBox]
         set name "[$driver getName]/[[$input getMTerm] getName]"
-        set fanout [expr {[llength [[output_net $driver] getITerms]] - 1}]
         set late [late_latency $name]
-        lassign [net_wire $net] length layers
-        lappend path [format "  %-45s %-22s (%6.1f, %6.1f) fanout %4d %7.1f %6.1f %6.1f %s" $name \
-            [[$driver getMaster] getName] [expr {[$box xCenter] / $micron}] [expr {[$box yCenter] / $micron}] \
-            $fanout $late [expr {$next_late - $late}] $length $layers]
+        set out_late [late_latency "[$driver getName]/[[$driver_pin getMTerm] getName]"]
+        if {$out_late eq ""} { error "clock_tree_report: no latency at the output of [$driver getName]" }
+        set out_place [pin_place $driver_pin]
+        set hop [expr {abs([lindex $out_place 0] - [lindex $next_place 0]) + abs([lindex $out_place 1] - [lindex $next_place 1])}]
+        set fanout [expr {[llength [[output_net $driver] getITerms]] - 1}]
+        lassign [pin_place $input] x y
+        lappend stages [list $name [[$driver getMaster] getName] $x $y $fanout $late \
+            [expr {$out_late - $late}] [expr {$next_late - $out_late}] $next_late $hop $length $layers]
         set next_late $late
+        set next_place [list $x $y]
         set net [$input getNet]
     }
-    foreach line [lreverse $path] { puts $out $line }
+    set stages [lreverse $stages]
+    set path_length 0.0
+    set cell_delay 0.0
+    set wire_delay 0.0
+    foreach stage $stages {
+        lassign $stage name cell x y fanout late cell_part wire_part next hop
+        set path_length [expr {$path_length + $hop}]
+        set cell_delay [expr {$cell_delay + $cell_part}]
+        set wire_delay [expr {$wire_delay + $wire_part}]
+    }
+    # The port's own stage is wire alone: from the clock's edge to the first
+    # cell's input.
+    if {[llength $stages] && [lindex $stages 0 1] eq "port"} {
+        set wire_delay [expr {$wire_delay + [lindex $stages 0 8]}]
+    }
+    lassign [pin_place $sink_term] x y
+    set distance [expr {abs($x - [lindex $::root_place 0]) + abs($y - [lindex $::root_place 1])}]
+    return [list $sink_late [expr {[llength $stages] - 1}] $path_length $distance $cell_delay $wire_delay $stages]
+}
+
+proc latest_path {out title inst} {
+    set is_macro [[$inst getMaster] isBlock]
+    set sink_pin "[$inst getName]/[expr {$is_macro ? {clk} : {CLK}}]"
+    lassign [path_stages $inst] sink_late cells length distance cell_delay wire_delay stages
+    puts $out "\n$title $sink_pin [format %.1f $sink_late] ps"
+    lassign [pin_place [$inst findITerm [expr {$is_macro ? {clk} : {CLK}}]]] sink_x sink_y
+    puts $out [format "  path %.1f um from the port against %.1f um Manhattan from the root; cells %.1f ps, wires %.1f ps" \
+        $length $distance $cell_delay $wire_delay]
+    puts $out [format "  sink at (%.1f, %.1f)" $sink_x $sink_y]
+    puts $out "  input pin, cell, place (um), fanout, latency at the input, cell delay, wire delay (ps), distance to the next pin, wire driven (um, by layer)"
+    foreach stage $stages {
+        lassign $stage name cell x y fanout late cell_part wire_part next hop wire layers
+        if {$cell eq "port"} {
+            puts $out [format "  %-45s %-22s (%6.1f, %6.1f) %11s %7.1f %6s %6.1f %6.1f %6.1f %s" $name port $x $y "" \
+                0.0 "" $wire_part $hop $wire $layers]
+        } else {
+            puts $out [format "  %-45s %-22s (%6.1f, %6.1f) fanout %4d %7.1f %6.1f %6.1f %6.1f %6.1f %s" $name $cell \
+                $x $y $fanout $late $cell_part $wire_part $hop $wire $layers]
+        }
+    }
 }
 
 # The latest register, as before, and the latest macro clock pin
@@ -258,6 +323,56 @@ if {[lindex $latest_macro 2] ne "none"} {
     latest_path $out "latest macro" [lindex $latest_macro 2]
 } else {
     puts $out "\nlatest macro none"
+}
+
+# ----------------------------------------------------------------------------
+# The latest pins by group
+# ----------------------------------------------------------------------------
+
+# The latest PATH_COUNT register clock pins behind a clock gate, the latest
+# without one, and the latest SRAM clock pins: a summary line for each
+# (latency, cells, path length against the Manhattan distance from the
+# root, cell and wire delay summed, the share of the wire), then each
+# path's stages. Stages of a buffer or inverter whose output is less than
+# SHORT_STAGE_UM from its next pin are counted as stages that cover no
+# distance.
+set path_count [expr {[info exists ::env(PATH_COUNT)] ? $::env(PATH_COUNT) : 20}]
+set short_stage 5.0
+set groups {gated {} ungated {} sram {}}
+foreach entry $sinks {
+    lassign $entry inst level gate
+    set is_macro [[$inst getMaster] isBlock]
+    set late [late_latency "[$inst getName]/[expr {$is_macro ? {clk} : {CLK}}]"]
+    if {$late eq ""} continue
+    set group [expr {$is_macro ? "sram" : ($gate eq "none" ? "ungated" : "gated")}]
+    dict lappend groups $group [list $late $inst $gate]
+}
+foreach group {gated ungated sram} {
+    set members [lrange [lsort -real -decreasing -index 0 [dict get $groups $group]] 0 [expr {$path_count - 1}]]
+    puts $out "\npaths $group: the latest [llength $members]"
+    puts $out "  rank, sink pin, latency (ps), cells, path (um), Manhattan from the root (um), path over Manhattan, cell delay, wire delay (ps), wire share, stages covering no distance, gate"
+    set details {}
+    set rank 0
+    foreach member $members {
+        lassign $member late inst gate
+        incr rank
+        set result [path_stages $inst]
+        lassign $result sink_late cell_count_path length distance cell_delay wire_delay stages
+        set short 0
+        foreach stage $stages {
+            lassign $stage name cell x y fanout stage_late cell_part wire_part next hop
+            if {$cell ne "port" && ([string match BUF* $cell] || [string match INV* $cell]) && $hop < $short_stage} { incr short }
+        }
+        set pin_name "[$inst getName]/[expr {[[$inst getMaster] isBlock] ? {clk} : {CLK}}]"
+        puts $out [format "path %-8s %2d %-50s %7.1f %3d %7.1f %7.1f %5.2f %7.1f %7.1f %5.2f %d %s" $group $rank $pin_name \
+            $sink_late $cell_count_path $length $distance [expr {$distance > 0 ? $length / $distance : 0}] $cell_delay $wire_delay \
+            [expr {$sink_late > 0 ? $wire_delay / $sink_late : 0}] $short $gate]
+        lappend details [list $rank $inst]
+    }
+    foreach entry $details {
+        lassign $entry rank inst
+        latest_path $out "path $group $rank" $inst
+    }
 }
 
 # ----------------------------------------------------------------------------
