@@ -21,6 +21,7 @@
 #   proof-page-columns             the word map's surviving mutant against the design on every page
 #   equiv, equiv-final             equivalence of the synthesized and the routed netlist with the RTL
 #   picture, clock-picture         pictures of the placed and the routed block, and of its clock nets
+#   clock-path-picture             the latest core_clk register and SRAM paths over the clock nets
 #   handoff                        hand-off views of the routed block with their manifest, build/handoff
 #   signoff                        the whole sign-off and the checks above
 #   ci                             the CI steps (scripts/ci.sh)
@@ -49,7 +50,7 @@ SETTING_NAMES := $(shell sed -n 's/^\([A-Z_0-9]*\) *=.*/\1/p' flow/settings.mk)
 CONSTRAINTS   = flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/ports.sdc
 FLOW_SETTINGS = flow/config.mk flow/settings.mk tools/tools.mk
 
-.PHONY: synth place route final early picture clock-picture check-floorplan check-floorplan-routed test-check-floorplan versions FORCE
+.PHONY: synth place route final early picture clock-picture clock-path-picture check-floorplan check-floorplan-routed test-check-floorplan versions FORCE
 .DEFAULT_GOAL := place
 
 # ----------------------------------------------------------------------------
@@ -158,7 +159,7 @@ $(PLACED_DEF): $(RESULTS)/3_6_place_repair_timing.odb
 	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$@ $(LAYOUT_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/write_def.log 2>&1
 
 # Clock tree, routing, fill and the final database
-CTS_SCRIPTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/scan_clock_branch.tcl \
+CTS_SCRIPTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/clock_shape.tcl flow/scripts/scan_clock_branch.tcl \
 	flow/scripts/port_buffers.tcl flow/constraints/flow.sdc $(CONSTRAINTS)
 
 $(eval $(call layout_stage,4_1_cts,3_6_place_repair_timing,$(CTS_SCRIPTS),do-4_cts))
@@ -250,6 +251,15 @@ $(CLOCK_PICTURE): $(RESULTS)/6_1_fill.odb flow/scripts/clock_picture.tcl
 
 $(CLOCK_PICTURE:.png=.small.png): $(CLOCK_PICTURE)
 	convert $< -resize 600x -colors 64 PNG8:$@
+
+# The latest register and SRAM paths of core_clk (make clock-tree-report)
+# drawn over the clock nets: register path yellow, SRAM path cyan
+CLOCK_PATH_PICTURE = $(BUILD)/$(DESIGN_NAME).clock_path.png
+
+clock-path-picture: $(CLOCK_PICTURE)
+	python3 scripts/clock_path_picture.py --report $(CLOCK_TREE_DIR)/core_clk_slow.txt --image $(CLOCK_PICTURE) \
+	  --area $(CLOCK_PICTURE).area --out $(CLOCK_PATH_PICTURE)
+	convert $(CLOCK_PATH_PICTURE) -resize 600x -colors 64 PNG8:$(CLOCK_PATH_PICTURE:.png=.small.png)
 
 # At most 35% of the cells may be SLVT.
 SLVT_MAX_PCT = 35

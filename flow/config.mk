@@ -82,6 +82,18 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SDC_FILE           = $(FLOW_DIR)/constraints/func.sdc
 
+# After the tree, on the core tree (clock_shape.tcl), the clock gates and
+# muxes take their SLVT twin, a buffer that drives one tree cell or gate
+# closer than CLOCK_SHORT_STAGE_UM is taken out where its subtree ends
+# within CLOCK_SHORT_WINDOW_PS of its clock's latest and its earliest stays
+# within CLOCK_SHORT_SPREAD_PS of that, and the gates there are sized.
+export CLOCK_SHAPE_ROOTS     = core_clk
+export CLOCK_SHORT_STAGE_UM  = 10
+export CLOCK_SHORT_WINDOW_PS = 25
+# The leaves' outputs spread over 41 ps at the clock tree stage of run
+# cts-6; removals keep them within this spread of the latest.
+export CLOCK_SHORT_SPREAD_PS = 45
+
 # The scan_clk padding aims this much later than its target on the
 # estimate, for what the route adds to the core tree beyond the spine
 # (run cts-5).

@@ -7,8 +7,8 @@
 # the slow corner loaded. The latest register or macro clock pin of each
 # clock in CLOCK_ECO_CLOCKS is traced back to the port; the tree cell
 # whose stage (its own delay and that of the wire it drives) is the longest
-# on that path is given the next larger buffer or inverter, or the one
-# after it, and the change stands only if the clock's latest pin comes
+# on that path is given the next larger buffer, inverter, clock gate or
+# clock mux, or the one after it, and the change stands only if the clock's latest pin comes
 # earlier by CLOCK_ECO_GAIN_PS at least. A change that is undone is not
 # tried again while the same pin is the latest. Stages behind weak buffers
 # on long wires, which the estimates of the clock tree stage price too
@@ -20,6 +20,8 @@ set eco_block [ord::get_db_block]
 set eco_ladders {
     {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
     {INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+    {AO22x1 AO22x2}
 }
 
 # Latest late latency of a clock and its pin, from the timer's report
@@ -84,10 +86,11 @@ proc eco_path {pin_name} {
     return $stages
 }
 
-# The next two larger buffers or inverters of the same threshold voltage
+# The next two larger buffers, inverters, clock gates or clock muxes of the
+# same threshold voltage
 proc eco_larger {master} {
     global eco_ladders
-    if {![regexp {^((?:BUF|INV)[^_]+)(_ASAP7_75t_\S+)$} $master -> size suffix]} { return "" }
+    if {![regexp {^((?:BUF|INV|ICG|AO22)[^_]+)(_ASAP7_75t_\S+)$} $master -> size suffix]} { return "" }
     foreach ladder $eco_ladders {
         set index [lsearch -exact $ladder $size]
         if {$index < 0 || $index == [llength $ladder] - 1} continue

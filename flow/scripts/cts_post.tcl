@@ -137,6 +137,17 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 
+# Functional constraints
+
+# The flow has dropped SDC_FILE by now. Sourcing the constraints again puts
+# the port budgets on the built tree.
+set ::clock_tree_built 1
+source $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Clock cells at layout, stages that cover no distance, the clock gates' size
+source $::env(FLOW_SCRIPTS)/clock_shape.tcl
+
 # Trunk rule
 
 # Clock nets that drive only buffers and inverters of the tree are the
@@ -160,14 +171,6 @@ puts "Trunk nets on the wide rule: $trunk_nets"
 
 # Repairs use no SLVT cell
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-
-# Functional constraints
-
-# The flow has dropped SDC_FILE by now. Sourcing the constraints again puts
-# the port budgets on the built tree.
-set ::clock_tree_built 1
-source $::env(CTS_SDC_FILE)
-set_propagated_clock [all_clocks]
 
 # scan_clk branch
 source $::env(FLOW_SCRIPTS)/scan_clock_branch.tcl
