@@ -23,8 +23,8 @@ run that made them; the runs are recorded in runs/.
 2 Outline and pins
 ==================
 
-The block's outline is given below (runs route-3, signoff-7 and signoff-8,
-which share it).
+The block's outline is given below (runs route-3 and signoff-7 to
+signoff-9, which share it).
 
 ================  ========================================================
 Item              Value
@@ -73,8 +73,8 @@ M9       supply pins, straps 1.6 um wide at 21.6 um (VDD and VSS alternate)
 
 The top level connects to every M9 strap along its length. The block's
 own static drop, with ideal sources on its 14 M9 pin shapes of each rail,
-is 1.162% of VDD on VDD and 1.199% on VSS at 369.7 mW (sign-off run
-signoff-8, cts-6 layout, typical corner, activity of the aligned
+is 1.147% of VDD on VDD and 1.168% on VSS at 370.5 mW (sign-off run
+signoff-9, first run, cts-7 layout, typical corner, activity of the aligned
 workload run, SRAM power as stated in section 10). The requirements allow
 3% per rail for block and top together, since their drops add. The top
 level must therefore hold its own drop from the bumps to the block's M9
@@ -99,25 +99,30 @@ clock mux that selects scan_clk in shift mode. Insertion delay is the
 derated late arrival at the latest register or SRAM clock pin, counted
 from the port, and skew the spread of the arrivals over the clock's
 registers and SRAM pins. The figures below are from the extracted routed
-block (run cts-6, layout of commit d2f1cef, ``make clock-report``, and
-the same figures in run signoff-8), in ps.
+block (run signoff-9, layout of commits cabdba7 and 495d211, which share
+placement and routing, ``make clock-report``), in ps.
 
 =========  ========  ======  ===================  ===================
 Clock      Period    Mode    Insertion slow/fast  Skew slow/fast
 =========  ========  ======  ===================  ===================
-core_clk   833       func    384.9 / 267.0        49.9 / 50.7
-rclk0      1333      func    156.9 / 93.9         5.9 / 7.0
-rclk1      1333      func    127.8 / 81.1         3.3 / 5.8
-rclk2      1333      func    137.0 / 86.1         9.0 / 7.1
-rclk3      1333      func    160.4 / 98.7         11.8 / 6.2
-scan_clk   5000      shift   392.3 / 269.5        54.7 / 52.2
+core_clk   833       func    372.7 / 260.8        54.1 / 48.0
+rclk0      1333      func    147.2 / 91.1         9.1 / 9.2
+rclk1      1333      func    120.2 / 79.3         7.9 / 7.9
+rclk2      1333      func    131.1 / 84.7         9.4 / 9.0
+rclk3      1333      func    152.9 / 96.4         11.7 / 7.2
+scan_clk   5000      shift   378.4 / 263.1        54.1 / 48.0
 =========  ========  ======  ===================  ===================
 
-core_clk and scan_clk miss the requirements' 380 ps at the slow corner by
-4.9 and 12.3 ps (section 10). Each SRAM clock pin has a buffer of its own,
-and the pins arrive from 338.0 to 365.8 ps at the slow corner on core_clk.
-Every register, SRAM and clock gate clock pin sees its clock's own
-polarity (``make clock-polarity``); the trees are built of SLVT buffers.
+Every clock meets the requirements' 380 ps and 60 ps at both corners. Each
+SRAM clock pin has a buffer of its own, and the pins arrive from 333.8 to
+355.8 ps at the slow corner on core_clk. Every register, SRAM and clock
+gate clock pin sees its clock's own polarity (``make clock-polarity``);
+the trees are built of SLVT buffers, and since release 1.3 the five clock
+muxes are SLVT AO22x2 cells and the 621 clock gates SLVT ICG cells (ICGx1
+to ICGx5, sized for their loads), in place of the LVT and RVT cells of
+synthesis. The lane clocks' insertion fell by 6 to 10 ps with their SLVT
+muxes, so the port latencies in the hand-off models changed with them; a
+top that read release 1.2's models must read the new ones.
 The top must not balance its own core_clk registers to the block's
 insertion: the block's port budgets (section 6) count from the mean
 arrival at its port registers, and the Liberty models carry each port's
@@ -178,7 +183,7 @@ output, so a chain passes its data inverted where it holds an odd number
 of inversions; the scan shift simulation lists each chain's polarity
 (``make scan-shift``: chains 0 to 3, 13, 22 and 31 inverted). A full load
 takes 2,625 shift cycles. The shift simulation of the routed netlist passes
-all 32 chains (run signoff-8, cts-6 layout, commit d2f1cef). No ATPG patterns are
+all 32 chains (run signoff-9, cts-7 layout, commits cabdba7 and 495d211). No ATPG patterns are
 delivered, and capture mode is not constrained.
 
 9 Hand-off views
@@ -222,7 +227,7 @@ drop figures are estimates too. The timing models leave out exceptions
 given with -to, so their arcs to scan_out and to the register port's
 outputs are tighter than the constraints.
 
-The items still open are listed in signoff/pending and in the README:
-core_clk and scan_clk insertion at the slow corner (384.9 and 392.3 ps
-against 380 ps), and the cell count (177,097 synthesized cells against
-the planned 85,000).
+The item still open in signoff/pending is the cell count (177,097
+synthesized cells against the planned 85,000). The release's complete
+sign-off and its hand-off views are open too (README): the views of
+release 1.2 do not carry the new clock latencies.

@@ -611,10 +611,16 @@ hold on the routed database with extracted wires. Each clock tree starts at
 its clock mux. The SRAM clock pins are taken off before the tree is built
 and join a register leaf next to their macro afterwards, so that the
 macros share the latency of the registers around them. The trunk nets of
-the trees carry a rule of double width and spacing. On the routed
-database, before the hold ECO, a clock repair stage grows the tree cells
-of the longest stages on the latest clock paths where a clock ends later
-than 370 ps or has more than 50 ps of skew at the slow corner.
+the trees carry a rule of double width and spacing. Once the tree is
+built, the clock muxes and clock gates take their SLVT twins, the late
+clock gates their size (ICGx1 to ICGx5), and buffers of the core tree
+that drive one tree cell or gate within 10 um on a late subtree are taken
+out. On the routed database, before the hold ECO, a clock repair stage
+grows the tree cells, gates and muxes of the longest stages on the latest
+clock paths where a clock ends later than 370 ps or has more than 50 ps
+of skew at the slow corner. Before the final database is written, each M7
+supply strap is drawn on past its last V7 cut where the cut lies within 16
+nm of the strap's end.
 
 The targets that the sign-off command does not measure are held by the
 block's own checks, listed below.

@@ -33,6 +33,8 @@ signoff-7   02af1b5  sign-off    +34.9      0           +9.5      352 (a)   0   
 mutants-1   5e63266  bench       n/a        n/a         n/a       n/a       n/a  n/a          runs/mutants-1.rst
 cts-6       d2f1cef  GDS, ECO    +29.2      0           +9.5      352 (a)   0    177,097      runs/cts-6.rst
 signoff-8   d2f1cef  sign-off    +34.9      0           +9.5      352 (a)   0    177,097      runs/signoff-8.rst
+cts-7       cabdba7  GDS, ECO    +46.6      0           +8.6      266 (a)   0    177,097      runs/cts-7.rst
+signoff-9   cabdba7  sign-off    +48.2      0           +8.3      266 (a)   2    177,097      runs/signoff-9.rst
 ==========  =======  ==========  =========  ==========  ========  ========  ===  ===========  ==========================
 
 The cells column is the synthesized count. From route-1 on, slacks are
@@ -76,8 +78,19 @@ routed tree; its flow's run is the final layout, whose database before
 the repair stage is cts-5's. signoff-8 is the release run of release 1.2, ``make signoff``, ``make
 handoff`` and ``make gray-record`` on a clean checkout of commit d2f1cef,
 on the cts-6 layout rebuilt byte for byte.
+cts-7 is the seventh clock tree attempt: a budget of the 20 latest paths
+of each kind, a designed run with every step and a corrected run that
+keeps the builder's tree and changes it after it is built; the corrected
+run is the final layout up to its fill stage. Its row gives the route
+check's slacks (``make route-slack``). signoff-9 is the release run of
+release 1.3, ``make signoff``, ``make handoff`` and ``make gray-record`` on
+a clean checkout: its first run, on commit cabdba7 (the row's figures),
+failed the sign-off's DRC on two V7 cuts at M7 strap ends (the DRC
+column), which commit 495d211 mends on the routed database, so that both
+have the same placement and routing; the run on 495d211 was killed for
+lack of memory, and only its DRC (0) and own checks ran to their end.
 runs/signoff.csv is written by the sign-off itself (``signoff run ...
---record``) and holds the figures of signoff-8.
+--record``) and holds the figures of signoff-9.
 
 The testbench's lane-clock sweep has a record of its own (Run lane_sweep:
 lane clocks swept independently), which ``make lane-sweep-report``

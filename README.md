@@ -26,53 +26,63 @@ frozen netlist in a 2:3 outline with the west edge long, at 58% starting
 utilization, gives a 304.884 x 455.220 um die (0.1388 mm2). The block is
 flat, so no timing across a hierarchy is needed.
 
-The sign-off command passes: the complete run signoff-8 on a clean checkout
-of commit d2f1cef ended with SIGNOFF PASS in both modes (runs/signoff-8.rst),
-as signoff-7 did on the layout before it. The block is nevertheless not
-signed off, because one of the project's own checks, the clock report,
-misses the requirements' insertion delay of 380 ps for core_clk and
-scan_clk at the slow corner, after six attempts. That row and the cell
-count stand in signoff/pending. Release 1.2 is this state (release notes
-in doc/): it adds a repair of the routed clock tree, a budget of the tree,
-a trial of inverters, an estimate matched to the route, a polarity check
-of every clock pin and the clock power table (runs/cts-6.rst). The
+The block meets the requirements' clock targets, but the final commit has
+no complete sign-off run yet, so it is not signed off. On the layout of
+run cts-7 core_clk ends at 372.7 ps and scan_clk at 378.4 ps at the slow
+corner (380 ps allowed), with 54.1 ps of skew, and every own check of
+`make signoff` passes, the clock report among them; row clock-report has
+left signoff/pending, and the one row left there is the cell count, an
+estimate of the requirements (177,097 synthesized cells against about
+85,000). The first release run of 1.3 (run signoff-9, clean checkout of
+cabdba7) passed 27 of the sign-off's 28 checks and failed its DRC on two
+V7 cuts at the ends of M7 supply straps, a fault of every earlier layout
+that the deck's sampled windows had not reached. Commit 495d211 draws
+those strap ends on over the routed database, leaving placement and
+routing as they were; the DRC alone passes on its layout, but its complete
+sign-off run was killed for lack of memory and could not be run again
+within the session, so the release is open (runs/signoff-9.rst). The
+changes of 1.3: after the tree the clock muxes and gates take their SLVT
+twins, the late gates their size, and buffers that cover no distance on
+late subtrees are taken out; the routed repair may grow gates and muxes;
+the clock tree report gives the 20 latest paths of each kind with their
+length and their cell and wire delay apart (runs/cts-7.rst). The
 testbench is locked (`signoff lock` passes). Each figure below names the
 commit and run that gave it; runs are recorded in [runs/](runs/runs.rst).
 
 | Target | Goal | Result | Commit, run |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS in both modes, 28 checks passed, none failed, in 1 h 40 min | d2f1cef, signoff-8 |
-| Sign-off of the layout before | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (cts-5 layout) | 02af1b5, signoff-7 |
-| Testbench | every run passes, locked | 12 of 12 runs pass (20 of 20 bench items); tb/ equal to the locked copy | d2f1cef, signoff-8 |
-| Sector throughput | at most 7,372 cycles | 6,939 aligned, 7,157 half-offset | d2f1cef, signoff-8 |
-| Locator rounds under full load | admitted from free pages, no data lost, other sectors within 7,372 cycles | round 1 admitted for 3 iterations and refused at the 4th (16 free pages, 18 needed), status budget (0x8532); no overrun; other sectors 7,181 cycles at most | 9d16acb, `scripts/bench.sh` (full_load_locator); passes in the bench check of signoff-8 |
+| Whole sign-off | SIGNOFF PASS | open: cabdba7 SIGNOFF FAIL, 27 passed, DRC failed on two V7 cuts; 495d211 mends them, DRC alone passes (`--only drc`), its complete run was killed for lack of memory | cabdba7 and 495d211, signoff-9 |
+| Sign-off of the layout before | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (cts-6 layout) | d2f1cef, signoff-8 |
+| Testbench | every run passes, locked | 12 of 12 runs pass (20 of 20 bench items); tb/ equal to the locked copy | cabdba7, signoff-9 (first run) |
+| Sector throughput | at most 7,372 cycles | 6,939 aligned, 7,157 half-offset | cabdba7, signoff-9 (first run) |
+| Locator rounds under full load | admitted from free pages, no data lost, other sectors within 7,372 cycles | round 1 admitted for 3 iterations and refused at the 4th (16 free pages, 18 needed), status budget (0x8532); no overrun; other sectors 7,181 cycles at most | 9d16acb, `scripts/bench.sh` (full_load_locator); passes in the bench check of signoff-9 (first run) |
 | Lane-clock sweep | 375 to 750 MHz, offsets 0 to 31, fills within 50,000 cycles, no overflow | every lane 374.95 to 750.19 MHz; fills 0 to 1 (WATER), writer side 3; overflow 0; 4 sectors equal to the model; every offset 0 to 31 applied at a mark in the offset run, 32 sectors equal to the model | 6b2e12a, signoff-6 (`make lane-sweep-report`, runs/lane_sweep.rst); da07a15, `make offset-sweep` (runs/offset_sweep.rst) |
-| Mutants | 85% of all, 70% in control | sign-off 29 of 30 and 18 of 20; with the unit tests and a proof, 29 caught and 1 shown equal, 20 of 20 | d2f1cef, signoff-8; runs/mutants-1.rst |
-| Coverage | 90% of lines and branches | 98.653% lines, 97.215% branches | d2f1cef, signoff-8 |
-| Cell count | about 85,000 planned | 177,097 synthesized cells, 74,457 flops (open); planned size corrected to about 177,000 | 7bc63c2 RTL, signoff-8 |
+| Mutants | 85% of all, 70% in control | sign-off 29 of 30 and 18 of 20; with the unit tests and a proof, 29 caught and 1 shown equal, 20 of 20 | cabdba7, signoff-9 (first run); runs/mutants-1.rst |
+| Coverage | 90% of lines and branches | 98.653% lines, 97.215% branches | cabdba7, signoff-9 (first run) |
+| Cell count | about 85,000 planned | 177,097 synthesized cells, 74,457 flops (open); planned size corrected to about 177,000 | 7bc63c2 RTL, cabdba7, signoff-9 |
 | CNU count | 32 to 128, throughput met | 96 | all |
 | Setup after placement, slow corner | -42 ps or better (5% of 833 ps) | -34.1 ps, TNS -660.5 ps | 51166f3, place-2 |
-| Starting utilization | 58% | 57.98% (65.0% with the tree, repairs and the ECO) | d2f1cef, signoff-8 |
-| Outline | 2:3, west edge long, die at most 138,790 um2 | core 300.564 x 450.900 um, die 304.884 x 455.220 um (138,789 um2) | d2f1cef, signoff-8 |
-| Router violations | none | 0 in route, clock repair and ECO; sign-off routing 0 violations, opens or shorts | d2f1cef, signoff-8 |
-| Setup, routed, extracted | positive in both modes | func +34.9 ps slow, +142.5 ps fast; shift +403.2 ps slow | d2f1cef, signoff-8 |
-| Hold, routed, extracted | positive in both modes | func and shift +9.5 ps fast, +23.1 ps slow | d2f1cef, signoff-8 |
-| Clock insertion delay | 380 ps or less | core_clk 384.9 ps slow (open), 267.0 ps fast; scan_clk 392.3 ps slow (open), 269.5 ps fast; rclk at most 160.4 ps; SRAM clock pins 338.0 to 365.8 ps slow | d2f1cef, signoff-8 (`make signoff`); attempts in route-3, cts-4, cts-5 and cts-6 |
-| Clock skew | 60 ps or less | core_clk 49.9 ps slow, 50.7 ps fast; scan_clk 54.7 ps slow, 52.2 ps fast; rclk at most 11.8 ps | d2f1cef, signoff-8 (`make signoff`) |
-| Clock polarity | every clock pin at its clock's polarity | 150,208 register, SRAM and clock gate clock pins, none inverted | d2f1cef, signoff-8 (`make clock-polarity`) |
-| Clock power | reported, not above cts-5 | clock network 29.81 mW of 270.65 mW of cells at TT (11.0%), as on the cts-5 layout; 3,208 SLVT buffers, 621 clock gates, 5 muxes, 568.1 um2 | d2f1cef, signoff-8 (`make clock-power`, runs/cts-6.rst) |
+| Starting utilization | 58% | 57.98% (65.0% with the tree, repairs and the ECO) | cabdba7, signoff-9 (first run) |
+| Outline | 2:3, west edge long, die at most 138,790 um2 | core 300.564 x 450.900 um, die 304.884 x 455.220 um (138,789 um2) | cabdba7, signoff-9 (first run) |
+| Router violations | none | 0 in route, clock repair and ECO; sign-off routing 0 violations, opens or shorts | cabdba7, signoff-9 (first run) |
+| Setup, routed, extracted | positive in both modes | func +48.2 ps slow, +149.3 ps fast; shift +415.9 ps slow | cabdba7, signoff-9 (first run) |
+| Hold, routed, extracted | positive in both modes | func and shift +8.3 ps fast, +22.8 ps slow | cabdba7, signoff-9 (first run) |
+| Clock insertion delay | 380 ps or less | core_clk 372.7 ps slow, 260.8 ps fast; scan_clk 378.4 ps slow, 263.1 ps fast; rclk at most 152.9 ps; SRAM clock pins 333.8 to 355.8 ps slow | cabdba7, signoff-9 (first run) (`make signoff`); attempts in route-3, cts-4, cts-5, cts-6 and cts-7 |
+| Clock skew | 60 ps or less | core_clk and scan_clk 54.1 ps slow, 48.0 ps fast; rclk at most 11.7 ps | cabdba7, signoff-9 (first run) (`make signoff`) |
+| Clock polarity | every clock pin at its clock's polarity | 150,208 register, SRAM and clock gate clock pins, none inverted | cabdba7, signoff-9 (first run) (`make clock-polarity`) |
+| Clock power | reported, against the tree before | clock network 30.07 mW of 271.48 mW of cells at TT (11.1%), 0.26 mW over cts-6; 3,202 SLVT buffers, 621 SLVT clock gates, 5 SLVT muxes, 567.7 um2 | cabdba7, signoff-9 (first run) (`make clock-power`, runs/cts-7.rst) |
 | Estimate against the route | within about 5 ps at the clock tree stage | core_clk 1.9 ps, scan_clk 6.0 ps on the cts-5 tree; 15 ps on another tree | runs/cts-6.rst |
-| Gray buses | spread 200 ps, arrival 600 ps, both corners | worst spread 130.3 ps, worst bit 269.7 ps, both on the lane 2 read pointer at the slow corner | d2f1cef, signoff-8 (`make gray-record`, runs/gray_report.rst) |
-| SLVT share | 35% or less | 1.47% (3,196 of 217,627 cells) | d2f1cef, signoff-8 (`make signoff`) |
-| Reserved M7 tracks | empty | empty (92,614 M7 shapes, none on a reserved track); LEF leaves all 1,588 open | d2f1cef, signoff-8 (`make signoff`, `make handoff`) |
-| Floorplan and scan targets | all checks pass | 18 of 18 on the routed DEF; 32 chains | d2f1cef, signoff-8 |
-| Static IR drop | 3% per rail | 1.162% VDD, 1.199% VSS | d2f1cef, signoff-8 |
-| Power | reported, not above cts-5 | 369.7 mW at TT on the aligned workload, 6 uW over cts-5 (estimate: SRAMs at the stated power) | d2f1cef, signoff-8 |
-| DRC and LVS | no error beyond a stock block's | DRC 0 violations (258 rules, 286 of 1,426 windows); LVS pass | d2f1cef, signoff-8 |
-| Scan shift through every chain | every chain shifts | 32 of 32 on the routed netlist, 74,447 scan flops, 2,925 shift cycles | d2f1cef, signoff-8 |
-| Four-state reset check | no control output unknown | passes on RTL and synthesized netlist | d2f1cef, signoff-8 |
-| Equivalence with the RTL | proved | routed netlist equivalent; the sign-off's equiv and rtl pass | d2f1cef, signoff-8 (`make equiv-final` and the sign-off) |
-| Hand-off views | every view from the final database, checked | GDS, LEF, netlist, SPEF and functional Liberty at both corners, SDC of both modes; LEF check and model check pass (models are estimates, SRAMs typical only) | d2f1cef, signoff-8 (`make handoff`) |
+| Gray buses | spread 200 ps, arrival 600 ps, both corners | worst spread 123.5 ps (lane 3 read), worst bit 273.5 ps (lane 2 read), slow corner; the record runs/gray_report.rst is still signoff-8's | cabdba7, signoff-9 first run (`make gray-report`) |
+| SLVT share | 35% or less | 1.76% (3,815 of 217,191 cells) | cabdba7, signoff-9 (first run) (`make signoff`) |
+| Reserved M7 tracks | empty | empty (92,848 M7 shapes, none on a reserved track); LEF of signoff-8 leaves all 1,588 open | cabdba7, signoff-9 (first run) (`make signoff`); d2f1cef, signoff-8 (`make handoff`) |
+| Floorplan and scan targets | all checks pass | 18 of 18 on the routed DEF; 32 chains | cabdba7, signoff-9 (first run) |
+| Static IR drop | 3% per rail | 1.147% VDD, 1.168% VSS | cabdba7, signoff-9 (first run) |
+| Power | reported, at most 1% over release 1.2 | 370.5 mW at TT on the aligned workload, 0.2% over 369.7 mW (estimate: SRAMs at the stated power) | cabdba7, signoff-9 (first run) |
+| DRC and LVS | no error beyond a stock block's | 495d211: DRC 0 violations (258 rules, 286 of 1,426 windows, `--only drc`); cabdba7: 2 V7.M7.EN.1 cuts, LVS pass | signoff-9 |
+| Scan shift through every chain | every chain shifts | 32 of 32 on the routed netlist, 74,447 scan flops, 2,925 shift cycles | cabdba7, signoff-9 (first run) |
+| Four-state reset check | no control output unknown | passes on RTL and synthesized netlist | cabdba7, signoff-9 (first run) |
+| Equivalence with the RTL | proved | routed netlist equivalent; the sign-off's equiv and rtl pass | cabdba7, signoff-9 (first run) (`make equiv-final` and the sign-off) |
+| Hand-off views | every view from the final database, checked | GDS, LEF, netlist, SPEF and functional Liberty at both corners, SDC of both modes; LEF check and model check pass (models are estimates, SRAMs typical only); not yet written for 1.3 | d2f1cef, signoff-8 (`make handoff`) |
 | CI time | about 30 minutes | 18.5 minutes on a clean clone with a bare environment: 37 steps passed, none failed, 1 open and listed (clock-report) | 6f013d1, local trial of `.ci/run` |
 
 Closed: the specification, interface, review, integration and release
@@ -84,28 +94,35 @@ the clock trees with a repair of the routed tree, routing without
 violations, the hold ECO and the GDS at full size; setup and hold in both
 modes at all corners; the power grid and its drop; DRC and LVS; the Gray
 bus, route, floorplan, SLVT, clock polarity, scan shift and four-state
-checks; the equivalence proofs; a complete sign-off run that passes on the
-final layout; the hand-off views with their manifest, the Gray bus record
+checks; the equivalence proofs; complete sign-off runs that passed on the
+layouts of releases 1.1 and 1.2; the hand-off views with their manifest, the Gray bus record
 and the lane-clock sweep record; the offset run (runs/offset_sweep.rst);
 the five mutants that had survived, each answered by a bench run, a unit
 testbench or a proof (runs/mutants-1.rst); for release 1.2, the budget of
 the latest clock paths, the inverter trial, the estimate matched to the
-route, and the clock power table, which shows the clock network at 29.81
-mW of 270.65 mW of cells, unchanged from release 1.1 (runs/cts-6.rst).
+route, and the clock power table (runs/cts-6.rst); for release 1.3, the
+clock insertion target: core_clk 372.7 ps and scan_clk 378.4 ps at the
+slow corner, skew 54.1 ps, by the clock cells chosen after the tree and
+the removal of stages that cover no distance (runs/cts-7.rst).
 
-Open: core_clk's insertion delay is 4.9 ps and scan_clk's 12.3 ps over the
-target at the slow corner after six attempts (runs/cts-6.rst). SLVT
-inverters cost less a level than buffers, but every whole tree that the
-builder made with inverters in its list ended later (409.0 ps routed), and
-with inverters alone it did not finish; the estimate for reports matches
-the route for this tree but not for every tree; the repair of the routed
-tree took 5.0 ps off both clocks and stops where no single cell on the
-latest path gains. What limits the tree is the locator window's ICGx1
-clock gates, each driving one buffer on up to 306 um of wire (76.6 ps),
-after 224 ps of mux and trunk. The cell count is about twice the
-requirements' estimate, set by the Q delay lines and the detectors that
-the throughput needs. Both rows stand in signoff/pending with their
-figures. The rtl check proves all but 48 compare points (the deskew
+Open: the complete sign-off run of commit 495d211 (and `make handoff` and
+`make gray-record` on it), which the next session must run first; the
+first run's fault is mended and the DRC alone passes, but LVS, IR and
+routing were not run on the mended grid. The cell count is about twice the requirements' estimate, set by
+the Q delay lines and the detectors that the throughput needs; that row
+stands in signoff/pending with its figures. The clock tree attempt aimed
+at 370 ps and reached 372.7 and 378.4 ps: what limits the tree now is the
+LLR store's hard-decision gate, one ICGx1 for 777 registers over the west
+half of the die, whose subtree takes 208 ps; copies of it need gate
+copies, which stay barred until a mux copy's scan input has a fix. The
+wide trunk rule made the trunk slower and is not used; the gate moves
+changed nothing, since the tree builder places the gates itself. Each run
+of cts-7 had one placement: a run whose grid alone differed (an M7 change
+that moved the placement) ended at 384.2 and 390.8 ps on the repair
+stage's measure, so the clock figures carry about 10 ps of placement
+noise (runs/cts-7.rst, section 10). The sign-off's DRC checks 286 of the
+die's 1,426 windows; another draw on the first run's layout found one more
+cut of the same fault and nothing else (runs/signoff-9.rst). The rtl check proves all but 48 compare points (the deskew
 sample data), which rest on its random runs. Three mutants are still
 bench survivors in the sign-off's count: the word map's (shown equal on
 every page the pool issues; the page table and hard-decision path are not
@@ -164,4 +181,7 @@ PATH and an empty HOME), the CI steps took 18.5 minutes: 37 passed, none
 failed, and 1 was open and listed (clock-report). An earlier trial of
 commit 278914b failed the two unit tests that required FLOW_HOME to be
 set; commit 6f013d1 gives it the Makefile's default. The commits after
-6f013d1 change records and documents only.
+6f013d1 change records and documents only, up to release 1.3, whose flow
+changes (cabdba7, 495d211) were not put through a CI trial in this session;
+with row clock-report gone from signoff/pending, CI now needs the clock
+report to pass, which it did on both release runs of signoff-9.
