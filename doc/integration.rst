@@ -74,7 +74,7 @@ M9       supply pins, straps 1.6 um wide at 21.6 um (VDD and VSS alternate)
 The top level connects to every M9 strap along its length. The block's
 own static drop, with ideal sources on its 14 M9 pin shapes of each rail,
 is 1.147% of VDD on VDD and 1.168% on VSS at 370.5 mW (sign-off run
-signoff-9, first run, cts-7 layout, typical corner, activity of the aligned
+signoff-9, release run, cts-7 layout, typical corner, activity of the aligned
 workload run, SRAM power as stated in section 10). The requirements allow
 3% per rail for block and top together, since their drops add. The top
 level must therefore hold its own drop from the bumps to the block's M9
@@ -99,8 +99,8 @@ clock mux that selects scan_clk in shift mode. Insertion delay is the
 derated late arrival at the latest register or SRAM clock pin, counted
 from the port, and skew the spread of the arrivals over the clock's
 registers and SRAM pins. The figures below are from the extracted routed
-block (run signoff-9, layout of commits cabdba7 and 495d211, which share
-placement and routing, ``make clock-report``), in ps.
+block (run signoff-9, release run on commit 1525896, layout of commit
+495d211, ``make clock-report``), in ps.
 
 =========  ========  ======  ===================  ===================
 Clock      Period    Mode    Insertion slow/fast  Skew slow/fast
@@ -183,7 +183,7 @@ output, so a chain passes its data inverted where it holds an odd number
 of inversions; the scan shift simulation lists each chain's polarity
 (``make scan-shift``: chains 0 to 3, 13, 22 and 31 inverted). A full load
 takes 2,625 shift cycles. The shift simulation of the routed netlist passes
-all 32 chains (run signoff-9, cts-7 layout, commits cabdba7 and 495d211). No ATPG patterns are
+all 32 chains (run signoff-9, release run on commit 1525896). No ATPG patterns are
 delivered, and capture mode is not constrained.
 
 9 Hand-off views
@@ -228,6 +228,7 @@ given with -to, so their arcs to scan_out and to the register port's
 outputs are tighter than the constraints.
 
 The item still open in signoff/pending is the cell count (177,097
-synthesized cells against the planned 85,000). The release's complete
-sign-off and its hand-off views are open too (README): the views of
-release 1.2 do not carry the new clock latencies.
+synthesized cells against the planned 85,000). The views of release 1.2
+do not carry release 1.3's clock latencies: a top reads the views that
+``make handoff`` writes from release 1.3 (run signoff-9, whose model and
+LEF checks pass).

@@ -13,24 +13,24 @@ Pasilla-LDPC release notes
 1.1 Release
 -----------
 
-Release 1.3 of ``pasilla_ldpc`` is not complete. Its layout is that of
-commit 495d211. The first release run (signoff-9, clean checkout of
-cabdba7) passed 27 of the sign-off's 28 checks and every own check, and
-failed the DRC on two V7 cuts at M7 strap ends; 495d211 mends them on the
-routed database and its DRC alone passes, but its complete run was
-killed for lack of memory and could not be run again in the session, and
-``make handoff`` and ``make gray-record`` have not run on it
-(runs/signoff-9.rst). The commits after 495d211 bring the records and
-documents to these runs; they change no layout input. No tag v1.3 is
-made. The RTL is unchanged since 1.0 (frozen as of commit
-7bc63c2), and the testbench is locked: ``signoff lock`` passes, and no
-bench item failed.
+Release 1.3 of ``pasilla_ldpc`` is the commit that holds these notes,
+tagged v1.3 where the repository keeps tags. Its layout is that of commit
+495d211; a clean checkout of commit 1525896, whose flow inputs are the
+same, ran ``make signoff``, ``make handoff`` and ``make gray-record`` in
+run signoff-9 (its release run): SIGNOFF PASS with 28 checks, and every
+own check and hand-off check passed (runs/signoff-9.rst). The first run
+of that record, on commit cabdba7, had failed the DRC on two V7 cuts at
+M7 strap ends, which 495d211 mends on the routed database. The commits
+after 1525896 bring the records and documents to the release run and let
+CI take pytest and NumPy from the system's package manager where pip is
+refused (cf61ed7); they change no layout input. The RTL is unchanged
+since 1.0 (frozen as of commit 7bc63c2), and the testbench is locked:
+``signoff lock`` passes, and no bench item failed.
 
-The block meets the requirements' clock targets and every own check of
-``make signoff`` passes, the clock report among them, but it is not
-signed off until a complete sign-off of 495d211 passes. The cell count
-stays in signoff/pending as the one estimate of the requirements left
-open (section 1.4).
+The block is signed off at the requirements' targets: the clock
+insertion target, open since release 1.0, is met. The cell count stays
+in signoff/pending as the one estimate of the requirements left open
+(section 1.4).
 
 1.2 Changes
 -----------
@@ -61,6 +61,9 @@ their last V7 cut, on the       DRC on two V7 cuts with 4 nm of M7 beyond them
 routed database                 (11 nm asked); the fault was in every earlier
                                 layout, outside the deck's sampled windows
                                 (495d211, signoff-9)
+CI takes pytest and NumPy from  a clean clone whose Python is the system's,
+the system's package manager    which refuses pip, stopped at the first step
+where pip is refused            (cf61ed7; local trial: 38 steps pass)
 ==============================  ==================================================
 
 core_clk ends at 372.7 ps and scan_clk at 378.4 ps at the slow corner, from
@@ -74,15 +77,14 @@ new; the contents and the other targets are those of release 1.2 (section
 1.3 Results
 -----------
 
-The main results of run signoff-9 are listed below, from its first run
-(cabdba7, the same placement and routing) unless named. The README's table
-gives every target with its run.
+The main results of run signoff-9 are listed below, from its release run
+(1525896). The README's table gives every target with its run.
 
 ==============================  ============================================
 Item                            Result
 ==============================  ============================================
-sign-off command                cabdba7: 27 passed, DRC failed (2 V7 cuts);
-                                495d211: DRC alone passes, complete run open
+sign-off command                SIGNOFF PASS, 28 checks (first run on
+                                cabdba7: DRC failed on 2 V7 cuts)
 own checks of ``make signoff``  route, Gray, clock report, clock polarity,
                                 clock power, floorplan, four-state reset,
                                 scan shift (32 chains) and routed
@@ -100,6 +102,8 @@ Gray buses                      worst bit 273.5 ps (600 allowed), worst
 static IR drop                  1.147% VDD, 1.168% VSS (3% allowed)
 power                           370.5 mW at the typical corner (estimate)
 DRC, LVS, routing               0 violations, LVS pass, 0 opens or shorts
+hand-off views                  LEF check and model check pass; 1,588
+                                reserved M7 tracks open, 688 arcs a corner
 die                             304.884 x 455.220 um, 138,789 um2
 cells                           177,097 synthesized, 217,191 placed
 bench                           12 of 12 runs pass
@@ -110,8 +114,6 @@ coverage                        98.653% lines, 97.215% branches
 1.4 Open items
 --------------
 
-The complete sign-off of 495d211, with ``make handoff`` and ``make
-gray-record``, is open; LVS, IR and routing have not read its mended grid.
 One row stands in signoff/pending: cell-count, 177,097 synthesized cells
 against the requirements' estimate of about 85,000, set by the Q delay
 lines of the 96 CNUs and the two detectors that the throughput needs.
@@ -121,8 +123,9 @@ figures are one placement's draw: a run whose grid alone differed moved
 the placement and ended 11 ps later (runs/cts-7.rst, section 10). The
 tree is now limited by the LLR store's hard-decision gate, one ICGx1 for
 777 registers over the west half of the die. The sign-off's DRC checks a
-sample of the die's windows. The weaknesses listed for release 1.1
-(section 3.4) stand unchanged.
+sample of the die's windows (286 of 1,426); a second draw passes on the
+release layout too. The weaknesses listed for release 1.1 (section 3.4)
+stand unchanged.
 
 2 Release 1.2
 =============
@@ -189,8 +192,7 @@ README's table gives every target with its run.
 ==============================  ============================================
 Item                            Result
 ==============================  ============================================
-sign-off command                cabdba7: 27 passed, DRC failed (2 V7 cuts);
-                                495d211: DRC alone passes, complete run open
+sign-off command                SIGNOFF PASS, 28 checks passed, both modes
 own checks of ``make signoff``  route, Gray, clock polarity, clock power,
                                 floorplan, four-state reset, scan shift (32
                                 chains) and routed equivalence pass; clock
@@ -304,8 +306,7 @@ gives every target with its run.
 ==============================  ============================================
 Item                            Result
 ==============================  ============================================
-sign-off command                cabdba7: 27 passed, DRC failed (2 V7 cuts);
-                                495d211: DRC alone passes, complete run open
+sign-off command                SIGNOFF PASS, 28 checks passed, both modes
 own checks of ``make signoff``  route, Gray, floorplan, four-state reset and
                                 scan shift (32 chains) pass; clock report
                                 open
@@ -436,8 +437,7 @@ README's table gives every target with its run.
 ==============================  ============================================
 Item                            Result
 ==============================  ============================================
-sign-off command                cabdba7: 27 passed, DRC failed (2 V7 cuts);
-                                495d211: DRC alone passes, complete run open
+sign-off command                SIGNOFF PASS, 28 checks passed, both modes
 own checks of ``make signoff``  route, Gray, floorplan, four-state reset and scan shift (32 chains) pass; clock report open
 setup, both modes               func +50.7 ps at the slow corner, shift
                                 +426.9 ps

@@ -34,7 +34,7 @@ mutants-1   5e63266  bench       n/a        n/a         n/a       n/a       n/a 
 cts-6       d2f1cef  GDS, ECO    +29.2      0           +9.5      352 (a)   0    177,097      runs/cts-6.rst
 signoff-8   d2f1cef  sign-off    +34.9      0           +9.5      352 (a)   0    177,097      runs/signoff-8.rst
 cts-7       cabdba7  GDS, ECO    +46.6      0           +8.6      266 (a)   0    177,097      runs/cts-7.rst
-signoff-9   cabdba7  sign-off    +48.2      0           +8.3      266 (a)   2    177,097      runs/signoff-9.rst
+signoff-9   1525896  sign-off    +48.2      0           +8.3      266 (a)   0    177,097      runs/signoff-9.rst
 ==========  =======  ==========  =========  ==========  ========  ========  ===  ===========  ==========================
 
 The cells column is the synthesized count. From route-1 on, slacks are
@@ -84,11 +84,12 @@ keeps the builder's tree and changes it after it is built; the corrected
 run is the final layout up to its fill stage. Its row gives the route
 check's slacks (``make route-slack``). signoff-9 is the release run of
 release 1.3, ``make signoff``, ``make handoff`` and ``make gray-record`` on
-a clean checkout: its first run, on commit cabdba7 (the row's figures),
-failed the sign-off's DRC on two V7 cuts at M7 strap ends (the DRC
-column), which commit 495d211 mends on the routed database, so that both
-have the same placement and routing; the run on 495d211 was killed for
-lack of memory, and only its DRC (0) and own checks ran to their end.
+a clean checkout of commit 1525896 (the row), which passes the sign-off
+(SIGNOFF PASS, 28 checks). Its first run, on commit cabdba7, failed the
+sign-off's DRC on two V7 cuts at M7 strap ends, which commit 495d211
+mends on the routed database, so that all three have the same placement
+and routing and the same other figures; the run on 495d211 was killed
+for lack of memory.
 runs/signoff.csv is written by the sign-off itself (``signoff run ...
 --record``) and holds the figures of signoff-9.
 

@@ -1,11 +1,12 @@
 .. ----------------------------------------------------------------------------
 .. signoff-9.rst
-.. Release runs of the cts-7 layout: make signoff on two commits
+.. Release runs of the cts-7 layout: make signoff on three commits, then
+.. make handoff and make gray-record
 .. ----------------------------------------------------------------------------
 
-==========================================================
-Run signoff-9: release runs of commits cabdba7 and 495d211
-==========================================================
+======================================================================
+Run signoff-9: release runs of commits cabdba7, 495d211 and 1525896
+======================================================================
 
 1 Setting
 =========
@@ -33,30 +34,37 @@ were. Running the straps to the die's edge in the grid stage instead
 (trial p1) moved the placement, and its clock trees ended 11 ps later
 (runs/cts-7.rst, section 10).
 
-A clean clone of commit 495d211 then ran ``make signoff`` (the release
+A clean clone of commit 495d211 then ran ``make signoff`` (the second
 run). It rebuilt the same databases up to the fill stage byte for byte
 (routed database md5 6761fb6a, final netlist md5 999636cd); its final DEF
 (md5 581dbc12) differs from the first run's by the 56 strap ends. Its
 sign-off was killed for lack of memory after 20 minutes (lock, size,
 design, structure, equiv, grid, bench and coverage had passed), because
-two DRC runs of the sign-off (``--only drc``, below) ran beside it; its
-own checks then ran to their end. A second ``make signoff`` in the same
-clone was stopped at once, since it could not end within the session.
-The release run therefore has no verdict: no complete sign-off of
-commit 495d211 has run.
+two DRC runs of the sign-off (``--only drc``) ran beside it; its own
+checks then ran to their end, and all passed but clock-power, which found
+no power of each instance. The DRC alone (``signoff run --only drc``, its
+own output folder, three cores) on a build with the same final DEF (md5
+581dbc12) passed: 0 violations on 258 rules, on the same 286 windows as
+the first run, which hold the two failing cuts. With another draw of
+windows (``--seed 2``) on the first run's GDS, the deck found one more
+cut of the same fault, at (152.88, 453.14), and no other rule.
 
-The DRC alone (``signoff run --only drc``, its own output folder, three
-cores) ran on the GDS of a build whose final DEF is the release clone's
-byte for byte (md5 581dbc12): PASS, 0 violations on 258 rules, on the
-same 286 windows as the first run, which hold the two failing cuts. With
-another draw of windows (``--seed 2``) on the first run's GDS, the deck
-found one more cut of the same fault, at (152.88, 453.14), and no other
-rule; that GDS was not run with the fix under another draw.
+The release run is the third: a clean clone of commit 1525896, whose flow
+inputs are those of 495d211 (the commits between change records and
+documents only), ran ``make signoff`` with nothing else running on the
+machine (2 h 03 min wall time, at most 29.1 GB resident). It rebuilt the
+layout byte for byte (``3_6`` md5 08f9adc5, routed database md5 6761fb6a,
+final DEF md5 581dbc12, final netlist md5 999636cd; GDS md5 8395aaf7),
+and the sign-off ended::
 
-The figures below are those of the first run (commit cabdba7), whose
-placement, routing and signal wires are the release layout's, and of the
-release run's own checks where it has them. The sign-off wrote the first
-run's figures to runs/signoff.csv.
+    SIGNOFF PASS pasilla_ldpc: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+Every own check of ``make signoff`` passed too, and ``make`` exited 0.
+The same clone then ran ``make handoff`` and ``make gray-record``
+(section 5). The sign-off wrote its figures to runs/signoff.csv; they are
+equal to the first run's, which the file already held, so it did not
+change.
 
 The testbench is the locked one (``signoff lock`` passes: 11 of 11
 locked files unchanged, no pending row off the locked list); no bench
@@ -65,7 +73,9 @@ item failed, so tb/pending is not needed.
 2 Results
 =========
 
-Each check's result in the first run (cabdba7) is listed below.
+Each check's result in the release run (1525896) is listed below. The
+first run (cabdba7) gave the same results and figures, except the DRC,
+which failed there (``3/4``, V7.M7.EN.1 on two cuts, section 1).
 
 ===========  ======  =====  ==========================================================
 Check        Result  Items  Finding
@@ -98,7 +108,7 @@ constrained  PASS    19/19
 ir           PASS    2/2    1.147% VDD, 1.168% VSS (3% allowed)
 routing      PASS    6/6    0 violations, opens or shorts
 mutants      PASS    2/2    29 of 30, 18 of 20 in control
-drc          FAIL    3/4    V7.M7.EN.1, 2 cuts (see section 1); fixed in 495d211
+drc          PASS    3/3    0 violations on 258 rules, 286 of 1,426 windows
 goals        PASS    2/2    sector cycles 6,939 (7,372 allowed); die 138,789 um2
 ===========  ======  =====  ==========================================================
 
@@ -109,10 +119,10 @@ The worst paths::
     hold/func/FF  | 0.008291 ns (at least 0), u_decoder.write_complement[564]$_DFF_P_/QN
                     to u_decoder.g_post_bank[1].g_post_macro[4].u_sram.u_macro/wd_in[52]
 
-The own checks of ``make signoff`` gave the results below in both runs
-(the same figures), except clock-power, which reads the sign-off's power
-of each instance and so passed in the first run only; in the release run
-it failed for want of that file.
+The own checks of ``make signoff`` gave the results below in the first
+and the release run (the same figures). In the second run all passed but
+clock-power, which reads the sign-off's power of each instance and found
+none, since that sign-off had been killed.
 
 ======================  ======  ================================================
 Check                   Result  Finding
@@ -184,7 +194,7 @@ below.
 ==============================  ==================  ==================
 Figure                          signoff-8 (cts-6)   signoff-9 (cts-7)
 ==============================  ==================  ==================
-sign-off verdict                PASS                FAIL (drc), first run
+sign-off verdict                PASS                PASS (release run)
 core_clk insertion slow / fast  384.9 / 267.0 ps    372.7 / 260.8 ps
 core_clk skew slow / fast       49.9 / 50.7 ps      54.1 / 48.0 ps
 scan_clk insertion slow / fast  392.3 / 269.5 ps    378.4 / 263.1 ps
@@ -208,18 +218,61 @@ hold buffers of the clock tree  4,724               4,668
 stage
 ==============================  ==================  ==================
 
-``make handoff`` and ``make gray-record`` were not run on either layout of
-this record: the hand-off views and runs/gray_report.rst are still those
-of signoff-8. The Gray figures above are those of the first run's ``make
-gray-report`` (8 buses, both corners pass).
+The Gray figures are those of the release run's ``make gray-report`` and
+of runs/gray_report.rst, which ``make gray-record`` wrote from the same
+database.
 
-5 Not checked
+5 Hand-off views and Gray record
+================================
+
+In the release clone, ``make handoff`` wrote the hand-off views of the
+final database (manifest: commit 1525896, database SHA-256 3eee1aff...):
+GDS, LEF, netlist, SPEF and Liberty models at both corners, one session a
+corner from the functional constraints without the port driver, and the
+SDC of both modes. Its checks passed::
+
+    PASS pins: 406 ports, 406 signal pins, supplies VDD, VSS
+    PASS reserved-tracks: 1588 tracks of M7 at 0.144 + n x 0.192 um, 1588
+         obstructions and pins on the layer, 1588 tracks clear of them by 0.032 um
+    PASS cover: 23804 M7 shapes of the block under 1588 obstructions
+    PASS pins slow: pasilla_ldpc_slow, 406 pins, 688 arcs
+    PASS pins fast: pasilla_ldpc_fast, 406 pins, 688 arcs
+    PASS corner order: 840 clock-to-output tables compared, 840 shorter at
+         fast than at slow
+
+The models' extremes (ps), as the model check reports them:
+
+==========================  =========================  =========================
+Figure                      Slow                       Fast
+==========================  =========================  =========================
+clock to output, latest     807.8 (scan_out[13],       562.6 (scan_out[28],
+                            core_clk)                  core_clk)
+clock to output, earliest   376.0 (scan_out[3],        209.1 (scan_out[3],
+                            rclk3)                     rclk3)
+setup, largest              145.2 (lane2_data[19])     46.3 (lane2_data[19])
+hold, largest               239.6 (bm_ready)           172.5 (bm_ready)
+==========================  =========================  =========================
+
+The 48 ports without arcs are the 13 unread register-port data bits, the
+scan inputs, scan_clk, scan_en and test_mode, whose timing is that of
+shift mode (SDC of both modes).
+
+``make gray-record`` then wrote runs/gray_report.rst (commit 1525896,
+database SHA-256 3eee1aff...): 8 buses of 4 bits pass at both corners;
+the worst bit is 273.5 ps (lane 2 read pointer, slow corner, 600 ps
+allowed) and the worst spread 123.5 ps (lane 3 read pointer, slow corner,
+200 ps allowed).
+
+6 Not checked
 =============
 
-No complete sign-off of commit 495d211 has run, so the block is not
-signed off: its LVS, IR and routing checks, which read the supply grid's
-new M7 pieces, were not run on it, nor were ``make handoff`` and ``make
-gray-record``. The sign-off's DRC runs on 286 of the die's 1,426 windows;
-one other draw was run on the first run's layout only. The SRAMs have
-typical-only views, so their timing, power and IR figures are
-estimates.
+The sign-off's DRC runs on 286 of the die's 1,426 windows. The DRC alone
+with the other draw (``signoff run --only drc --seed 2``, its own output
+folder, three cores, beside the hand-off) passed on the release GDS: 0
+violations on 258 rules in 286 windows. That seed's draw had found the
+third cut on the first run's GDS; whether it drew the same windows on
+both was not checked. The rest of the die's windows were not checked.
+The SRAMs have typical-only views, so their timing, power and IR figures
+are estimates. The hand-off models leave out exceptions given with -to
+or -through, so their arcs to scan_out and to the register port's
+outputs are tighter than the constraints.
