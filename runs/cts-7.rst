@@ -398,9 +398,9 @@ clock network power                 29.81 mW                        30.07 mW
 
 The seventh attempt reached the requirements' target after its corrected
 run: on the release layout core_clk ends at 372.7 ps and scan_clk at 378.4
-ps at the slow corner (380 ps allowed; both release runs of signoff-9
-read it), with skew 54.1 ps for both (55 ps
-aimed at, 60 ps allowed); the fast corner reads 260.8 and 263.1 ps. It
+ps at the slow corner (380 ps allowed; the first and the release run of
+signoff-9 read it), with skew 54.1 ps for both (55 ps aimed at, 60 ps
+allowed); the fast corner reads 260.8 and 263.1 ps. It
 missed its own aim of 370 ps on the route by 2.7 and 8.4 ps. Of the steps,
 the SLVT clock muxes (-5.5 ps on every path) and the removal of the stages
 that cover no distance on late subtrees did what was predicted; the SLVT
@@ -429,7 +429,9 @@ clock tree stage, and trial d2 was not taken beyond the route. The
 designed run and the variants were not put through the sign-off command,
 the equivalence check or the scan shift simulation, since they were not
 kept; the corrected run was, in the first run of signoff-9 (27 of 28
-sign-off checks; DRC failed on the supply grid, since mended). Neither clock read 372 ps
+sign-off checks; DRC failed on the supply grid, since mended), and its
+layout with the mended grid in the release run of signoff-9 (SIGNOFF
+PASS, 28 checks). Neither clock read 372 ps
 or less at the clock tree stage or at global route before the runs were
 routed (section 5). The gates' sizes were judged at the clock tree stage
 by their loads' arrival alone, without the change that a larger gate's

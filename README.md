@@ -83,7 +83,7 @@ two runs but the DRC is the same.
 | Four-state reset check | no control output unknown | passes on RTL and synthesized netlist | 1525896, signoff-9 (release run) |
 | Equivalence with the RTL | proved | routed netlist equivalent; the sign-off's equiv and rtl pass | 1525896, signoff-9 (release run) (`make equiv-final` and the sign-off) |
 | Hand-off views | every view from the final database, checked | GDS, LEF, netlist, SPEF and functional Liberty at both corners (one session a corner), SDC of both modes; LEF check (406 pins, 1,588 reserved tracks open) and model check (688 arcs, 840 clock-to-output tables shorter at fast) pass; models are estimates, SRAMs typical only | 1525896, signoff-9 (release run) (`make handoff`) |
-| CI time | about 30 minutes | 18.8 minutes on a clean clone with a bare environment and the system's Python: 38 steps passed, none failed, none open | cf61ed7, local trial of `.ci/run` |
+| CI time | about 30 minutes | 18.8 minutes on a clean clone with a bare environment and the system's Python: 38 steps passed, none failed, none open | cf61ed7 and 56e53ca, local trials of `.ci/run` |
 
 Closed: the specification, interface, review, integration and release
 documents; the reference model with the code design and vectors; the full
@@ -176,10 +176,11 @@ sign-off and the own checks, with the scan shift simulation, outside CI.
 The main targets are listed at the top of the Makefile. The function
 checks run beside the flow, the early sign-off beside the clock tree and
 routing, and the routed checks in two groups, with pinned thread counts.
-On a clean clone of commit cf61ed7, run with a bare environment (only
-PATH, without a Python of the user's own, and an empty HOME), the CI
-steps took 18.8 minutes: 38 passed, none failed, none open (the clock
-report now passes). A trial of commit 1525896 in that environment had
+On clean clones of commits cf61ed7 and 56e53ca, run with a bare
+environment (only PATH, without a Python of the user's own, and an empty
+HOME), the CI steps took 18.8 minutes each: 38 passed, none failed, none
+open (the clock report now passes). The commits after 56e53ca change
+records only. A trial of commit 1525896 in that environment had
 stopped at its first step, since the system's Python refuses pip;
 commit cf61ed7 then takes pytest and NumPy from the system's package
 manager. Earlier, a trial of commit 278914b failed the two unit tests
