@@ -60,6 +60,7 @@ def target_fields(value):
 SIGMA = 3.0
 QUICK_SIGMA = 2.6
 QUICK_ITERATIONS = 2
+ONE_PASS_SIGMA = 1.5
 BURST_LENGTH = 600
 BURST_SIGMA = 10.0
 FAILING_SIGMA = 4.0
@@ -83,6 +84,11 @@ OFFSET_STEP = 7
 SEARCH_ATTEMPTS = 40
 HELPER_LLR = (4, 5)
 
+# A lane pause inside a sector starts at this word after the mark. LEAD is
+# two plain words ahead of the first mark.
+PAUSE_WORD = 2067
+LEAD = 8
+
 OFFSET_ORDER = [(OFFSET_STEP * index) % 32 for index in range(32)]
 
 # The bench starts the lanes after power-up and the run's register writes,
@@ -105,6 +111,7 @@ class Plan:
     length: int = None
     sigma: float = SIGMA
     within: int = None
+    pause: tuple = None
 
 
 # A run's number seeds its random streams, so that vectors stay the same when
@@ -120,6 +127,7 @@ class Run:
     timeline: bool = False
     marks: bool = False
     readme: bool = False
+    lead: int = GAP
 
 
 def clean(**options):
@@ -130,6 +138,12 @@ def clean(**options):
 # converges in two iterations. It still has a few hundred wrong signs.
 def quick(**options):
     return Plan("clean", sigma=QUICK_SIGMA, within=QUICK_ITERATIONS, **options)
+
+
+# A sector that converges in its first iteration, for runs with an
+# iteration limit of 1
+def one_pass(**options):
+    return Plan("clean", sigma=ONE_PASS_SIGMA, within=1, **options)
 
 
 # Aborted sectors carry only the samples that the bench needs around the
@@ -435,7 +449,7 @@ def build_actuator(model, actuator, run, registers):
 # Lane streams
 # ----------------------------------------------------------------------------
 
-def lane_lines(items, gaps, taps, rng):
+def lane_lines(items, gaps, taps, rng, lead=GAP):
     """Both lanes of an actuator as {valid, sync, data} lines.
 
     From each mark on, the second reader is displaced by the offset of the
@@ -444,7 +458,7 @@ def lane_lines(items, gaps, taps, rng):
     """
     if not items:
         return [np.zeros(1, dtype=np.int64)] * 2, None
-    gap_list = [GAP] + [gaps.get(index, GAP) for index in range(len(items))]
+    gap_list = [lead] + [gaps.get(index, GAP) for index in range(len(items))]
     lengths = [item.plan.length or ldpc_code.BITS for item in items]
     offsets = [combine_fields(item.combine)[0] for item in items]
     track = channel.Track([item.codeword[:length] for item, length in zip(items, lengths)], gap_list)
@@ -460,8 +474,27 @@ def lane_lines(items, gaps, taps, rng):
         for start, item, length, displacement in zip(track.starts, items, lengths, displacements):
             samples[start + displacement:start + displacement + length] = getattr(item, field_name)[:length]
         words = channel.pack_words(samples, track.starts)
+        words = paused(words, len(lanes), items, track.starts, lengths, displacements)
         lanes.append(np.concatenate([words, [0]]))
     return lanes, track
+
+
+def paused(words, lane, items, starts, lengths, displacements):
+    """Lines with valid low for each pause planned on a lane.
+
+    The other lane idles as long right after its last sector word, so that
+    both lanes reach the next mark together again.
+    """
+    for start, item, length, displacement in reversed(list(zip(starts, items, lengths, displacements))):
+        if item.plan.pause is None:
+            continue
+        paused_lane, word, count = item.plan.pause
+        if lane == paused_lane:
+            line = start // channel.SAMPLES_PER_WORD + word
+        else:
+            line = -(-(start + displacement + length) // channel.SAMPLES_PER_WORD)
+        words = np.insert(words, line, np.zeros(count, dtype=words.dtype))
+    return words
 
 
 def write_lines(path, values, digits):
@@ -560,7 +593,7 @@ def write_run(model, run):
         marks += [(COMBINE[actuator] << 32) | item.combine for item in items]
         taps, _ = target_fields(registers[TARGET[actuator]])
         rng = np.random.default_rng([SEED, run.number, actuator, 1000])
-        lanes, track = lane_lines(items, run.gaps[actuator], taps, rng)
+        lanes, track = lane_lines(items, run.gaps[actuator], taps, rng, run.lead)
         if items:
             # lost words on the second lane, early in the sector
             if run.slip is not None and actuator == 1:
@@ -597,11 +630,12 @@ def write_readme(run, folder, marks):
              "",
              "regs.hex       register writes before the lanes start",
              "lane0-3.hex    lane lines {valid, sync, data}",
-             "expect_a*.hex  expected result of every sector, status line and 288 beats",
-             "marks.hex      COMBINE value that each sector's vectors were made with",
-             "",
-             "Offsets of the sectors in mark order:",
-             *rows]
+             "expect_a*.hex  expected result of every sector, status line and 288 beats"]
+    if run.marks:
+        lines += ["marks.hex      COMBINE value that each sector's vectors were made with",
+                  "",
+                  "Offsets of the sectors in mark order:",
+                  *rows]
     (folder / "README").write_text("\n".join(lines) + "\n")
 
 

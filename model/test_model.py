@@ -326,6 +326,30 @@ def test_lane_lines_follow_each_sector_offset():
     assert not np.array_equal(received[1], channel.combine(items[1].reference, items[1].second, 4, 4, 3))
 
 
+def test_lane_pause_keeps_samples_and_marks_together():
+    rng = np.random.default_rng(6)
+    items = []
+    for pause in ((1, 100, 14), (0, 2067, 15), None):
+        codeword = rng.integers(0, 2, ldpc_code.BITS)
+        reference, second = (rng.integers(-32, 32, ldpc_code.BITS) for _ in range(2))
+        plan = make_vectors.Plan("clean", pause=pause)
+        items.append(make_vectors.Sector(plan, codeword, reference, second, 0x00034403))
+    lanes, _ = make_vectors.lane_lines(items, {}, (2, 6, 6, 2), rng, lead=make_vectors.LEAD)
+    received = channel.receive(lanes[0], lanes[1], [make_vectors.combine_fields(0x00034403)] * 3)
+    for item, samples in zip(items, received):
+        assert np.array_equal(samples, channel.combine(item.reference, item.second, 4, 4, 3))
+
+    marks = [np.nonzero((lane >> 24) & 3 == 3)[0] for lane in lanes]
+    assert list(marks[0]) == list(marks[1])
+    assert marks[0][0] == 2
+    valid = [(lane >> 25) & 1 for lane in lanes]
+    assert not valid[1][marks[0][0] + 100:marks[0][0] + 114].any()
+    assert valid[1][marks[0][0] + 99] and valid[1][marks[0][0] + 114]
+    assert not valid[0][marks[0][1] + 2067:marks[0][1] + 2082].any()
+    assert valid[0][marks[0][1] + 2066] and valid[0][marks[0][1] + 2082]
+    assert len(lanes[0]) == len(lanes[1]) and valid[0].sum() == valid[1].sum()
+
+
 # ----------------------------------------------------------------------------
 # Page budget under streaming load
 # ----------------------------------------------------------------------------
