@@ -80,7 +80,8 @@
       "+test=locator",
       "+test=overflow",
       "+test=scan_mode",
-      "+test=full_load_locator"
+      "+test=full_load_locator",
+      "+test=deskew_limit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -200,6 +200,15 @@ RUNS = [
     # Every offset from 0 to 31 is applied at the mark of one decoded sector,
     # sixteen per actuator. The offsets follow each other in steps of 7
     # (mod 32), so that the change from one sector to the next varies.
+    # Lanes 0 and then 1 of actuator 0 pause for 15 words inside a sector at
+    # offset 0, and lane 2 for 14 words at offset 3, while the other lane of
+    # the actuator streams on. Each pause fills the other lane's deskew store
+    # to exactly 64 samples.
+    Run(16, "deskew_limit",
+        [(CONTROL, 0x03), (DECODE, 0x001), (COMBINE[0], 0x00034400), (COMBINE[1], 0x00034403)],
+        ([one_pass(pause=(0, PAUSE_WORD, 15)), one_pass(pause=(1, PAUSE_WORD, 15))],
+         [one_pass(pause=(1, PAUSE_WORD, 14))]),
+        lead=LEAD, readme=True),
     Run(15, "offset_sweep", [(CONTROL, 0x0F), (COMBINE[0], 0x00034400), (COMBINE[1], 0x00034410)],
         ([quick(combine=0x00034400 | offset) for offset in OFFSET_ORDER[:16]],
          [quick(combine=0x00034400 | offset) for offset in OFFSET_ORDER[16:]]),

@@ -1817,6 +1817,12 @@ module pasilla_ldpc_tb;
     // Lane clocks at 750 MHz, actuator 1 at 375 MHz in the lane reset run
     if (test_name == "scan_mode") begin
       for (int lane = 0; lane < 4; lane++) set_lane_clock(lane, SCAN_PERIOD_NS, SCAN_PERIOD_NS / 2.0);
+    end else if (test_name == "deskew_limit") begin
+      // Both lanes of an actuator on one clock, with their edges together
+      set_lane_clock(0, 1.3340, 0.00);
+      set_lane_clock(1, 1.3340, 0.00);
+      set_lane_clock(2, 2.6660, 0.23);
+      set_lane_clock(3, 2.6660, 0.23);
     end else begin
       set_lane_clock(0, 1.3333, 0.00);
       set_lane_clock(1, 1.3333, 0.41);
@@ -1826,7 +1832,7 @@ module pasilla_ldpc_tb;
 
     case (test_name)
       "workload_aligned", "workload_offset", "erased", "lane_reset", "core_reset", "registers", "budget",
-      "lane_sweep", "locator", "overflow", "scan_mode", "full_load_locator", "offset_sweep": ;
+      "lane_sweep", "locator", "overflow", "scan_mode", "full_load_locator", "offset_sweep", "deskew_limit": ;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         conclude();
