@@ -81,7 +81,8 @@
       "+test=overflow",
       "+test=scan_mode",
       "+test=full_load_locator",
-      "+test=deskew_limit"
+      "+test=deskew_limit",
+      "+test=abort_queue"
     ]
   },
   "spec": "doc/specification.rst",

@@ -89,6 +89,12 @@ HELPER_LLR = (4, 5)
 PAUSE_WORD = 2067
 LEAD = 8
 
+# The decoded sector of a held-output run is followed by a gap that covers
+# its one-iteration decode and first beats, about 2.7 us. The six aborted
+# sectors of the abort queue run are marked 210 words apart on each actuator.
+HOLD_GAP = 8000
+QUEUE_LENGTH = 776
+
 OFFSET_ORDER = [(OFFSET_STEP * index) % 32 for index in range(32)]
 
 # The bench starts the lanes after power-up and the run's register writes,
@@ -209,6 +215,13 @@ RUNS = [
         ([one_pass(pause=(0, PAUSE_WORD, 15)), one_pass(pause=(1, PAUSE_WORD, 15))],
          [one_pass(pause=(1, PAUSE_WORD, 14))]),
         lead=LEAD, readme=True),
+    # The bench holds the output from the decoded sector's sixth beat and
+    # resets a lane in each of the six short sectors that follow, on
+    # actuators 0 and 1 in turn, so that six lane-reset results wait at once.
+    Run(17, "abort_queue", [(CONTROL, 0x03), (DECODE, 0x001)],
+        ([one_pass()] + [clean(abort=sector.LANE_RESET, length=QUEUE_LENGTH) for _ in range(3)],
+         [clean(abort=sector.LANE_RESET, length=QUEUE_LENGTH) for _ in range(3)]),
+        gaps=({0: HOLD_GAP}, {}), readme=True),
     Run(15, "offset_sweep", [(CONTROL, 0x0F), (COMBINE[0], 0x00034400), (COMBINE[1], 0x00034410)],
         ([quick(combine=0x00034400 | offset) for offset in OFFSET_ORDER[:16]],
          [quick(combine=0x00034400 | offset) for offset in OFFSET_ORDER[16:]]),

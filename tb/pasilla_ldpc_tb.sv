@@ -675,6 +675,24 @@ module pasilla_ldpc_tb;
              status, beat_count, verdict);
   endfunction
 
+  // Results of both actuators in the order in which their sectors end, for
+  // the runs that know that order. Each entry is {actuator, sequence}.
+  bit         order_checked = 1'b0;
+  logic [4:0] order_expected [$];
+
+  function automatic void check_order(logic [15:0] status);
+    logic [4:0] wanted;
+    if (order_expected.size() == 0) begin
+      fail($sformatf("a%0d sector %0d (status 0x%04h) arrived after every result the run expects", status[14],
+                     status[13:10], status));
+      return;
+    end
+    wanted = order_expected.pop_front();
+    if (status[14:10] != wanted)
+      fail($sformatf("a%0d sector %0d (status 0x%04h) arrived where a%0d sector %0d was due", status[14],
+                     status[13:10], status, wanted[4], wanted[3:0]));
+  endfunction
+
   function automatic void finish_transfer(logic [15:0] status);
     int  actuator;
     int  record;
@@ -706,6 +724,7 @@ module pasilla_ldpc_tb;
     if (status[3:0] <= 4'd2 && !status_only) decoded_count++;
     if (status[3:0] == 4'd3) overrun_count++;
     if (status[3:0] == 4'd5) slip_seen[actuator] = 1'b1;
+    if (order_checked) check_order(status);
 
     record = match_record(status, status_only);
     if (record < 0) begin
@@ -799,6 +818,9 @@ module pasilla_ldpc_tb;
   function automatic void report_missing();
     int record;
     if (reset_beat_pending) fail("no core reset beat after the last core reset");
+    if (order_expected.size() != 0)
+      fail($sformatf("a%0d sector %0d and %0d more results of the expected order never arrived",
+                     order_expected[0][4], order_expected[0][3:0], order_expected.size() - 1));
     for (int actuator = 0; actuator < 2; actuator++) begin
       record = first_pending(actuator);
       if (record >= 0)
@@ -1120,6 +1142,7 @@ module pasilla_ldpc_tb;
     wait_lane_index(lane, start);
     #(lane_period(lane) * 0.6);
     $display("RESET %0.2f us lane %0d for %0.1f ns inside sector %0d", now_us(), lane, width_ns, sector);
+    if (order_checked) order_expected.push_back({actuator[0], 4'(sector)});
     pulse_lane_reset(lane, width_ns);
   endtask
 
@@ -1333,6 +1356,55 @@ module pasilla_ldpc_tb;
     read_register(STATUS, flags);
     if (flags != 32'd0) fail($sformatf("STATUS reads 0x%08h with every domain on scan_clk", flags));
     for (int lane = 0; lane < 4; lane++) set_lane_playing(lane, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Held output runs
+  // ==========================================================================
+
+  // The output is held from the decoded sector's fifth beat. Each of the six
+  // short sectors that follow, on actuators 0 and 1 in turn, loses a lane to
+  // a 5 ns reset 30 words after its mark, so that six lane-reset results
+  // wait behind the held sector. The first sector of actuator 1 is marked
+  // halfway between the first two aborted sectors of actuator 0.
+  localparam int  QUEUE_HELD_BEATS  = 5;
+  localparam int  QUEUE_RESET_WORDS = 30;
+  localparam real QUEUE_SPACING_NS  = 140.0;
+
+  int queue_lanes [2][3] = '{'{1, 0, 1}, '{2, 3, 2}};
+
+  function automatic real queue_delay();
+    if (lane_mark(0, 1) < 0 || lane_mark(2, 0) < 0) return 0.0;
+    return (lane_mark(0, 1) - lane_mark(2, 0)) * lane_period(0) + QUEUE_SPACING_NS;
+  endfunction
+
+  task automatic abort_queue_scenario();
+    int held;
+    order_checked = 1'b1;
+    while (reset_beat_pending) @(posedge core_clk);
+    while (beat_count < QUEUE_HELD_BEATS) @(posedge core_clk);
+    ready_hold = 1'b1;
+    wait_cycles(2);
+    held = beat_count;
+    $display("HOLD %0.2f us output held after %0d beats", now_us(), held);
+    if (held == 0 || lane_index(0) >= lane_mark(0, 1))
+      fail("abort_queue: the output was not held inside the decoded sector before the next marks");
+    order_expected.push_back(record_head(0, 0)[14:10]);
+
+    fork
+      begin
+        for (int sector = 0; sector < 3; sector++)
+          lane_reset_in_sector(queue_lanes[0][sector], 5.0, QUEUE_RESET_WORDS, sector);
+      end
+      begin
+        for (int sector = 0; sector < 3; sector++)
+          lane_reset_in_sector(queue_lanes[1][sector], 5.0, QUEUE_RESET_WORDS, sector);
+      end
+    join
+
+    #(200.0);
+    $display("HOLD %0.2f us output released after six aborts", now_us());
+    ready_hold = 1'b0;
   endtask
 
   // ==========================================================================
@@ -1832,7 +1904,8 @@ module pasilla_ldpc_tb;
 
     case (test_name)
       "workload_aligned", "workload_offset", "erased", "lane_reset", "core_reset", "registers", "budget",
-      "lane_sweep", "locator", "overflow", "scan_mode", "full_load_locator", "offset_sweep", "deskew_limit": ;
+      "lane_sweep", "locator", "overflow", "scan_mode", "full_load_locator", "offset_sweep", "deskew_limit",
+      "abort_queue": ;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         conclude();
@@ -1913,6 +1986,11 @@ module pasilla_ldpc_tb;
       fork
         start_lanes(ABORT_ORDER_NS);
       join_none
+    end else if (test_name == "abort_queue") begin
+      $display("START actuator 1 delayed by %0.1f ns", queue_delay());
+      fork
+        start_lanes(queue_delay());
+      join_none
     end else begin
       start_lanes(0.0);
     end
@@ -1927,6 +2005,7 @@ module pasilla_ldpc_tb;
       "full_load_locator": full_load_scenario();
       "lane_sweep": sweep_scenario();
       "offset_sweep": offset_scenario();
+      "abort_queue": abort_queue_scenario();
       default:      ;
     endcase
 
