@@ -82,7 +82,8 @@
       "+test=scan_mode",
       "+test=full_load_locator",
       "+test=deskew_limit",
-      "+test=abort_queue"
+      "+test=abort_queue",
+      "+test=abort_order"
     ]
   },
   "spec": "doc/specification.rst",

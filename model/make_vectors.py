@@ -222,6 +222,12 @@ RUNS = [
         ([one_pass()] + [clean(abort=sector.LANE_RESET, length=QUEUE_LENGTH) for _ in range(3)],
          [clean(abort=sector.LANE_RESET, length=QUEUE_LENGTH) for _ in range(3)]),
         gaps=({0: HOLD_GAP}, {}), readme=True),
+    # With the output held, the second sector of actuator 0 is marked after
+    # the lane reset that aborts the sector of actuator 1, so its decode ends
+    # later.
+    Run(18, "abort_order", [(CONTROL, 0x03), (DECODE, 0x001)],
+        ([one_pass(), one_pass()], [clean(abort=sector.LANE_RESET, length=CUT_LENGTH)]),
+        gaps=({0: HOLD_GAP}, {}), readme=True),
     Run(15, "offset_sweep", [(CONTROL, 0x0F), (COMBINE[0], 0x00034400), (COMBINE[1], 0x00034410)],
         ([quick(combine=0x00034400 | offset) for offset in OFFSET_ORDER[:16]],
          [quick(combine=0x00034400 | offset) for offset in OFFSET_ORDER[16:]]),

@@ -1407,6 +1407,51 @@ module pasilla_ldpc_tb;
     ready_hold = 1'b0;
   endtask
 
+  // The output is held from the core reset beat. The sector of actuator 1
+  // starts once the first sector of actuator 0 waits at the port, and loses
+  // lane 2 200 words after its mark, before the second sector of actuator 0
+  // is marked. The output is released once BUSY shows that the decoder has
+  // run that second sector and stopped, so its result ends after the abort.
+  localparam int BUSY_POLL_CYCLES = 100;
+  localparam int BUSY_POLLS       = 100;
+
+  task automatic abort_order_scenario();
+    logic [31:0] busy_before;
+    logic [31:0] busy;
+    logic [31:0] busy_next;
+    order_checked = 1'b1;
+    while (reset_beat_pending) @(posedge core_clk);
+    ready_hold = 1'b1;
+    while (!bm_valid) @(posedge core_clk);
+    $display("HOLD %0.2f us first result waits at the port", now_us());
+    order_expected.push_back(record_head(0, 0)[14:10]);
+
+    set_lane_playing(2, 1'b1);
+    set_lane_playing(3, 1'b1);
+    lane_reset_in_sector(2, 5.0, 200);
+    if (lane_index(0) >= lane_mark(0, 1) || lane_index(1) >= lane_mark(1, 1))
+      fail("abort_order: the second sector of actuator 0 was marked before the abort on actuator 1");
+
+    // Decoder started and stopped after the last lane word
+    wait_lane_index(0, lane_length(0));
+    wait_lane_index(1, lane_length(1));
+    read_register(BUSY, busy_before);
+    busy = busy_before;
+    busy_next = busy_before;
+    for (int poll = 0; poll < BUSY_POLLS; poll++) begin
+      wait_cycles(BUSY_POLL_CYCLES);
+      read_register(BUSY, busy_next);
+      if (busy_next == busy && busy != busy_before) break;
+      busy = busy_next;
+    end
+    if (busy == busy_before || busy_next != busy)
+      fail($sformatf("abort_order: BUSY reads %0d to %0d after the last lane word, no decode that ended", busy_before,
+                     busy_next));
+    order_expected.push_back(record_head(0, 1)[14:10]);
+    $display("HOLD %0.2f us output released, BUSY %0d to %0d after the last lane word", now_us(), busy_before, busy);
+    ready_hold = 1'b0;
+  endtask
+
   // ==========================================================================
   // Full-load locator run
   // ==========================================================================
@@ -1905,7 +1950,7 @@ module pasilla_ldpc_tb;
     case (test_name)
       "workload_aligned", "workload_offset", "erased", "lane_reset", "core_reset", "registers", "budget",
       "lane_sweep", "locator", "overflow", "scan_mode", "full_load_locator", "offset_sweep", "deskew_limit",
-      "abort_queue": ;
+      "abort_queue", "abort_order": ;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         conclude();
@@ -1991,6 +2036,9 @@ module pasilla_ldpc_tb;
       fork
         start_lanes(queue_delay());
       join_none
+    end else if (test_name == "abort_order") begin
+      set_lane_playing(0, 1'b1);
+      set_lane_playing(1, 1'b1);
     end else begin
       start_lanes(0.0);
     end
@@ -2006,6 +2054,7 @@ module pasilla_ldpc_tb;
       "lane_sweep": sweep_scenario();
       "offset_sweep": offset_scenario();
       "abort_queue": abort_queue_scenario();
+      "abort_order": abort_order_scenario();
       default:      ;
     endcase
 
