@@ -83,7 +83,8 @@
       "+test=full_load_locator",
       "+test=deskew_limit",
       "+test=abort_queue",
-      "+test=abort_order"
+      "+test=abort_order",
+      "+test=reset_overlap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -228,6 +228,9 @@ RUNS = [
     Run(18, "abort_order", [(CONTROL, 0x03), (DECODE, 0x001)],
         ([one_pass(), one_pass()], [clean(abort=sector.LANE_RESET, length=CUT_LENGTH)]),
         gaps=({0: HOLD_GAP}, {}), readme=True),
+    # Lanes 2 and 3 start right after the last pair of lane and core resets,
+    # so that their mark follows the core reset by about 12 cycles.
+    Run(19, "reset_overlap", [], ([], [quick()]), lead=LEAD, readme=True),
     Run(15, "offset_sweep", [(CONTROL, 0x0F), (COMBINE[0], 0x00034400), (COMBINE[1], 0x00034410)],
         ([quick(combine=0x00034400 | offset) for offset in OFFSET_ORDER[:16]],
          [quick(combine=0x00034400 | offset) for offset in OFFSET_ORDER[16:]]),

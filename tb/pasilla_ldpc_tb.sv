@@ -1359,7 +1359,7 @@ module pasilla_ldpc_tb;
   endtask
 
   // ==========================================================================
-  // Held output runs
+  // Held output and reset pair runs
   // ==========================================================================
 
   // The output is held from the decoded sector's fifth beat. Each of the six
@@ -1450,6 +1450,123 @@ module pasilla_ldpc_tb;
     order_expected.push_back(record_head(0, 1)[14:10]);
     $display("HOLD %0.2f us output released, BUSY %0d to %0d after the last lane word", now_us(), busy_before, busy);
     ready_hold = 1'b0;
+  endtask
+
+  // Lane and core resets close together. Before each pair, the core and
+  // every lane are reset together, which zeroes the buffer pointers, and a
+  // burst of 10 to 30 words on every lane leaves them away from 0. Lane 2
+  // first runs at 375 MHz and holds its reset for 72 ns around a short core
+  // reset. Then lane 3 is released 0.9 to 3.5 ns before a 5 ns core reset,
+  // at a spread of phases of its clock. After the last pair, lanes 2 and 3
+  // mark a sector about 12 cycles after the core reset's release.
+  localparam int  OVERLAP_INSIDE = 3;
+  localparam int  OVERLAP_AFTER  = 8;
+  localparam real JOINT_RESET_NS = 100.3;
+
+  real inside_start_ns [OVERLAP_INSIDE] = '{30.0, 17.3, 51.1};
+  real inside_width_ns [OVERLAP_INSIDE] = '{4.7, 4.0, 5.0};
+  int  inside_words    [OVERLAP_INSIDE] = '{23, 14, 29};
+  real after_ns        [OVERLAP_AFTER]  = '{0.9, 1.3, 1.7, 2.1, 2.5, 2.9, 3.2, 3.5};
+  real lane_width_ns   [OVERLAP_AFTER]  = '{4.0, 4.6, 5.2, 5.8, 6.4, 7.0, 7.5, 8.0};
+  real edge_delay_ns   [OVERLAP_AFTER]  = '{1.29, 0.1, 1.12, 0.27, 0.95, 0.44, 0.78, 0.61};
+  int  after_words     [OVERLAP_AFTER]  = '{25, 11, 30, 13, 20, 27, 15, 28};
+
+  task automatic joint_reset();
+    core_rst_n = 1'b0;
+    lane0.reset_n = 1'b0;
+    lane1.reset_n = 1'b0;
+    lane2.reset_n = 1'b0;
+    lane3.reset_n = 1'b0;
+    #(JOINT_RESET_NS);
+    core_rst_n = 1'b1;
+    release_lane_resets();
+    wait_cycles(24);
+    if (reset_beat_pending) fail("no core reset beat after a joint reset of the core and the lanes");
+  endtask
+
+  task automatic overlap_burst(int words);
+    joint_reset();
+    for (int lane = 0; lane < 4; lane++) set_lane_burst(lane, words, 1'b0);
+    wait_lane_edges(2, words + 6);
+    wait_cycles(16);
+  endtask
+
+  // Fill within 0 to 8 after the resets, and 0 on an idle lane once the
+  // watermarks have restarted, as the pointers must be equal
+  task automatic overlap_check(string label, bit idle);
+    logic [31:0] water;
+    wait_cycles(24);
+    if (reset_beat_pending) fail($sformatf("no core reset beat after %s", label));
+    for (int lane = 0; lane < 4; lane++) begin
+      read_register(WATER0 + 12'(lane), water);
+      if (water[7:4] > 4'd8 || water[3:0] > water[7:4])
+        fail($sformatf("WATER%0d reads 0x%08h after %s", lane, water, label));
+    end
+    if (!idle) return;
+    wait_cycles(16);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_register(WATER0 + 12'(lane), water);
+      if (water != 32'd0)
+        fail($sformatf("WATER%0d reads 0x%08h on an idle lane after %s, wanted 0", lane, water, label));
+    end
+  endtask
+
+  task automatic overlap_inside(int trial);
+    string label;
+    overlap_burst(inside_words[trial]);
+    label = $sformatf("a %0.1f ns core reset %0.1f ns into a 72 ns reset of lane 2", inside_width_ns[trial],
+                      inside_start_ns[trial]);
+    $display("RESET %0.2f us %s", now_us(), label);
+    fork
+      pulse_lane_reset(2, 72.0);
+      begin
+        #(inside_start_ns[trial]);
+        core_rst_n = 1'b0;
+        #(inside_width_ns[trial]);
+        core_rst_n = 1'b1;
+      end
+    join
+    wait_lane_edges(2, 8);
+    overlap_check(label, 1'b1);
+  endtask
+
+  task automatic overlap_after(int trial, bit last);
+    string label;
+    overlap_burst(after_words[trial]);
+    label = $sformatf("a 5 ns core reset %0.1f ns after a %0.1f ns reset of lane 3", after_ns[trial],
+                      lane_width_ns[trial]);
+    $display("RESET %0.2f us %s", now_us(), label);
+    @(posedge rclk3);
+    #(edge_delay_ns[trial]);
+    pulse_lane_reset(3, lane_width_ns[trial]);
+    #(after_ns[trial]);
+    core_rst_n = 1'b0;
+    #(5.0);
+    core_rst_n = 1'b1;
+    if (last) begin
+      wait_cycles(9);
+      set_lane_playing(2, 1'b1);
+      set_lane_playing(3, 1'b1);
+    end
+    overlap_check(label, !last);
+  endtask
+
+  task automatic reset_overlap_scenario();
+    logic [31:0] water;
+    set_lane_period(2, 2.6667);
+    for (int trial = 0; trial < OVERLAP_INSIDE; trial++) overlap_inside(trial);
+    set_lane_period(2, 1.3333);
+    for (int trial = 0; trial < OVERLAP_AFTER; trial++) overlap_after(trial, trial == OVERLAP_AFTER - 1);
+
+    // Both lanes of the sector stream through their buffers
+    wait_lane_index(2, lane_length(2) / 2);
+    for (int lane = 2; lane < 4; lane++) begin
+      read_register(WATER0 + 12'(lane), water);
+      if (water[7:4] == 4'd0 || water[3:0] > water[7:4] || water[7:4] > 4'd8)
+        fail($sformatf("WATER%0d reads 0x%08h while lane %0d streams after the resets", lane, water, lane));
+    end
+    set_lane_playing(0, 1'b1);
+    set_lane_playing(1, 1'b1);
   endtask
 
   // ==========================================================================
@@ -1950,7 +2067,7 @@ module pasilla_ldpc_tb;
     case (test_name)
       "workload_aligned", "workload_offset", "erased", "lane_reset", "core_reset", "registers", "budget",
       "lane_sweep", "locator", "overflow", "scan_mode", "full_load_locator", "offset_sweep", "deskew_limit",
-      "abort_queue", "abort_order": ;
+      "abort_queue", "abort_order", "reset_overlap": ;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         conclude();
@@ -2039,7 +2156,7 @@ module pasilla_ldpc_tb;
     end else if (test_name == "abort_order") begin
       set_lane_playing(0, 1'b1);
       set_lane_playing(1, 1'b1);
-    end else begin
+    end else if (test_name != "reset_overlap") begin
       start_lanes(0.0);
     end
 
@@ -2055,6 +2172,7 @@ module pasilla_ldpc_tb;
       "offset_sweep": offset_scenario();
       "abort_queue": abort_queue_scenario();
       "abort_order": abort_order_scenario();
+      "reset_overlap": reset_overlap_scenario();
       default:      ;
     endcase
 
