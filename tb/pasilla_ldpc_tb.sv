@@ -1491,8 +1491,9 @@ module pasilla_ldpc_tb;
     wait_cycles(16);
   endtask
 
-  // Fill within 0 to 8 after the resets, and 0 on an idle lane once the
-  // watermarks have restarted, as the pointers must be equal
+  // Fill within 0 to 8 after the resets. An idle lane must read 0 from the
+  // core reset's release on, and again once the watermarks have restarted,
+  // because its pointers must be equal.
   task automatic overlap_check(string label, bit idle);
     logic [31:0] water;
     wait_cycles(24);
@@ -1501,6 +1502,8 @@ module pasilla_ldpc_tb;
       read_register(WATER0 + 12'(lane), water);
       if (water[7:4] > 4'd8 || water[3:0] > water[7:4])
         fail($sformatf("WATER%0d reads 0x%08h after %s", lane, water, label));
+      else if (idle && water != 32'd0)
+        fail($sformatf("WATER%0d reads 0x%08h on an idle lane after %s, wanted 0", lane, water, label));
     end
     if (!idle) return;
     wait_cycles(16);
