@@ -97,6 +97,7 @@ module deskew_combine (
   logic        started_now;
   logic        lane_reset_event;
   logic        slip_event;
+  logic        issue_open;
   logic        kill;
   logic        first_missing;
   logic        issue;
@@ -113,10 +114,13 @@ module deskew_combine (
   assign transfer    = sample_valid & sample_ready;
   assign started_now = started | (transfer & sample_first & ~dummy_pending);
 
-  // Kill events: a lane reset of either lane, or a store that would overflow
+  // Kill events: a lane reset of either lane, or a store that would overflow.
+  // A group leaving both stores frees a word in each, so a word that reaches
+  // a full store in that cycle still fits.
   assign lane_reset_event = ref_lane_in_reset | sec_lane_in_reset;
-  assign slip_event = (ref_word_valid & ref_full & (issuing | ref_marked))
-                    | (sec_word_valid & sec_full & (issuing | sec_marked));
+  assign issue_open = issuing & ref_readable & sec_readable & advance & ~lane_reset_event;
+  assign slip_event = ((ref_word_valid & ref_full & (issuing | ref_marked))
+                    | (sec_word_valid & sec_full & (issuing | sec_marked))) & ~issue_open;
   assign kill = lane_reset_event | slip_event;
 
   // A sector paired but not yet started at the detector still needs a first
@@ -124,7 +128,7 @@ module deskew_combine (
   assign first_missing = kill & ~dummy_pending & paired & ~started_now;
 
   // Group issue from both stores
-  assign issue      = issuing & ref_readable & sec_readable & advance & ~kill;
+  assign issue      = issue_open;
   assign last_issue = issue & (group_count == LAST_GROUP);
 
   // Outside a sector, words are dropped until a marked one arrives

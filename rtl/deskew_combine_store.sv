@@ -28,8 +28,10 @@ module deskew_combine_store #(
   logic [4:0]  occupied;
   logic [3:0]  head;
 
+  // The count runs from -31, after a skip past the last word written, to
+  // 64 for a full store, so 64 is not taken as negative.
   assign available = {write_word, 2'b00} - read_sample;
-  assign readable  = ~available[6] && (available >= 7'd4);
+  assign readable  = (available >= 7'd4) && (available <= 7'd64);
   assign occupied  = write_word - read_sample[6:2];
   assign full      = occupied == 5'd16;
 
