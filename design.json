@@ -23,6 +23,7 @@
     "rtl/llr_store_word_map.sv",
     "rtl/llr_store_read_path.sv",
     "rtl/llr_store_queue.sv",
+    "rtl/llr_store_status_queue.sv",
     "rtl/llr_store.sv",
     "rtl/ldpc_schedule_rom.sv",
     "rtl/ldpc_control.sv",

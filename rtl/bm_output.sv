@@ -13,11 +13,11 @@ module bm_output #(
   output logic         result_ready,
   input  logic [2:0]   result_slot,
   input  logic [15:0]  result_status,
-  input  logic         result_pending,
 
   input  logic         abort_valid,
   output logic         abort_ready,
   input  logic [15:0]  abort_status,
+  input  logic         abort_behind,
 
   output logic         out_read_valid,
   input  logic         out_read_ready,
@@ -55,8 +55,10 @@ module bm_output #(
 
   // Requests are accepted on registered copies of the valids. A valid seen
   // high and not accepted in the previous cycle is still high, so the ready
-  // outputs come from flops alone and never wait on bm_ready. An abort also
-  // waits while the locator holds a decoded sector whose decode has ended.
+  // outputs come from flops alone and never wait on bm_ready. Results leave
+  // in the order their sectors ended, so the abort at the queue head waits
+  // for the decoded results that ended before it, and a decoded result
+  // waits for an abort that ended before it.
 
   logic        reset_pending;
   logic        result_waiting;
@@ -69,8 +71,8 @@ module bm_output #(
   logic        take_abort;
 
   assign selectable   = !active && !reset_pending;
-  assign result_ready = selectable && result_waiting;
-  assign abort_ready  = selectable && abort_waiting && !result_waiting && !result_pending;
+  assign result_ready = selectable && result_waiting && !(abort_valid && !abort_behind);
+  assign abort_ready  = selectable && abort_waiting && !abort_behind;
   assign take_result  = result_valid && result_ready;
   assign take_abort   = abort_valid && abort_ready;
 

@@ -48,7 +48,7 @@ module defect_locator #(
   input  logic         result_ready,
   output logic [2:0]   result_slot,
   output logic [15:0]  result_status,
-  output logic         result_pending,
+  output logic [1:0]   results_ended,
 
   input  logic [3:0]   iteration_limit,
   input  logic [1:0]   locator_rounds,
@@ -352,8 +352,8 @@ module defect_locator #(
   // Result
   // --------------------------------------------------------------------------
 
-  // From the end of the final decode until bm_output takes the result, an
-  // aborted sector must wait, because it ended later.
+  // Decoded results whose decode has ended and which bm_output has not
+  // taken. A status-only result that ends later must wait for them.
 
   logic extracting;
 
@@ -367,7 +367,7 @@ module defect_locator #(
     end
   end
 
-  assign result_pending = extracting || result_valid;
+  assign results_ended = 2'(extracting) + 2'(result_valid);
 
   assign release_slot = command_slot;
 

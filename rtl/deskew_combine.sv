@@ -25,7 +25,8 @@ module deskew_combine (
   output logic        sample_first,
   output logic        sector_abort,
   output logic [3:0]  abort_code,
-  output logic        slip
+  output logic        slip,
+  output logic        sector_paired
 );
 
   localparam logic [13:0] LAST_GROUP       = 14'd9215;
@@ -317,16 +318,18 @@ module deskew_combine (
   end
 
   // ==========================================================================
-  // Abort and slip pulses
+  // Abort, slip and pairing pulses
   // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sector_abort <= 1'b0;
-      slip         <= 1'b0;
+      sector_abort  <= 1'b0;
+      slip          <= 1'b0;
+      sector_paired <= 1'b0;
     end else begin
-      sector_abort <= (kill & ~dummy_pending & started_now) | (dummy_pending & transfer);
-      slip         <= slip_event;
+      sector_abort  <= (kill & ~dummy_pending & started_now) | (dummy_pending & transfer);
+      slip          <= slip_event;
+      sector_paired <= pair_now;
     end
   end
 

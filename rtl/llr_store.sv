@@ -23,7 +23,13 @@ module llr_store (
   output logic             abort_valid,
   input  logic             abort_ready,
   output logic [15:0]      abort_status,
+  output logic             abort_behind,
   output logic             overrun,
+
+  input  logic [1:0]       sector_paired,
+  output logic             pair_room,
+  input  logic [1:0]       results_ended,
+  input  logic             result_taken,
 
   output logic [8:0]       free_pages,
 
@@ -865,20 +871,54 @@ module llr_store (
   // Status-only results
   // --------------------------------------------------------------------------
 
-  logic [8:0] abort_head;
+  localparam int STATUS_DEPTH = 8;
 
-  llr_store_queue #(
+  logic [8:0] abort_head;
+  logic [3:0] abort_count;
+
+  llr_store_status_queue #(
     .WIDTH (9),
-    .DEPTH (4)
+    .DEPTH (STATUS_DEPTH)
   ) u_abort_queue (
-    .clk        (clk),
-    .rst        (rst),
-    .push       (status_valid),
-    .push_data  ({{1'b1, status_sequence[1], status_code[1]}, {1'b0, status_sequence[0], status_code[0]}}),
-    .head_valid (abort_valid),
-    .head_data  (abort_head),
-    .pop        (abort_ready)
+    .clk           (clk),
+    .rst           (rst),
+    .push          (status_valid),
+    .push_data     ({{1'b1, status_sequence[1], status_code[1]}, {1'b0, status_sequence[0], status_code[0]}}),
+    .results_ahead (results_ended),
+    .result_taken  (result_taken),
+    .head_valid    (abort_valid),
+    .head_data     (abort_head),
+    .head_behind   (abort_behind),
+    .pop           (abort_ready),
+    .count         (abort_count)
   );
+
+  // A paired sector ends with exactly one status-only result or one stored
+  // sector. Pairing stops while the queue could not take a status-only
+  // result for every paired sector that has not ended, so no result is lost
+  // however long the port is held. The pairing pulses arrive a cycle late
+  // and the flag is registered, so room is kept for the two pairings, one
+  // per actuator, that the count can miss.
+  logic [1:0][3:0] open_sectors;
+  logic [4:0]      committed;
+
+  for (genvar a = 0; a < 2; a++) begin : g_open
+    always_ff @(posedge clk) begin
+      if (rst)
+        open_sectors[a] <= '0;
+      else
+        open_sectors[a] <= open_sectors[a] + 4'(sector_paired[a]) - 4'(status_valid[a]) - 4'(stored_valid[a]);
+    end
+  end
+
+  assign committed = 5'(abort_count) + 5'(open_sectors[0]) + 5'(open_sectors[1]);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      pair_room <= 1'b0;
+    else
+      pair_room <= committed <= 5'(STATUS_DEPTH - 2);
+  end
 
   assign abort_status = {1'b0, abort_head[8], abort_head[7:4], 2'b00, 4'h0, abort_head[3:0]};
 
@@ -899,6 +939,10 @@ module llr_store (
 
   a_hard_unblocked : assert property (@(posedge clk) disable iff (rst)
     hard_attempt == '0 || !attempt_blocked);
+
+  a_sector_open : assert property (@(posedge clk) disable iff (rst)
+    (!status_valid[0] && !stored_valid[0] || open_sectors[0] != '0)
+    && (!status_valid[1] && !stored_valid[1] || open_sectors[1] != '0));
 
   a_one_stored : assert property (@(posedge clk) disable iff (rst)
     !(stored_valid[0] && stored_valid[1]));

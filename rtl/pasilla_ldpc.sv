@@ -241,6 +241,8 @@ module pasilla_ldpc (
   logic [1:0]       sector_abort;
   logic [1:0][3:0]  abort_code;
   logic [1:0]       slip;
+  logic [1:0]       sector_paired;
+  logic             pair_room;
 
   logic [1:0]       llr_valid;
   logic [1:0][15:0] llr_data;
@@ -259,7 +261,7 @@ module pasilla_ldpc (
     .sec_word_data     (word_data[1]),
     .sec_word_sync     (word_sync[1]),
     .sec_lane_in_reset (lane_in_reset[1]),
-    .enable            (actuator_enable[0]),
+    .enable            (actuator_enable[0] & pair_room),
     .offset            (offset[0]),
     .weight0           (weight0[0]),
     .weight1           (weight1[0]),
@@ -270,7 +272,8 @@ module pasilla_ldpc (
     .sample_first      (sample_first[0]),
     .sector_abort      (sector_abort[0]),
     .abort_code        (abort_code[0]),
-    .slip              (slip[0])
+    .slip              (slip[0]),
+    .sector_paired     (sector_paired[0])
   );
 
   map_detector u_detector_0 (
@@ -302,7 +305,7 @@ module pasilla_ldpc (
     .sec_word_data     (word_data[3]),
     .sec_word_sync     (word_sync[3]),
     .sec_lane_in_reset (lane_in_reset[3]),
-    .enable            (actuator_enable[1]),
+    .enable            (actuator_enable[1] & pair_room),
     .offset            (offset[1]),
     .weight0           (weight0[1]),
     .weight1           (weight1[1]),
@@ -313,7 +316,8 @@ module pasilla_ldpc (
     .sample_first      (sample_first[1]),
     .sector_abort      (sector_abort[1]),
     .abort_code        (abort_code[1]),
-    .slip              (slip[1])
+    .slip              (slip[1]),
+    .sector_paired     (sector_paired[1])
   );
 
   map_detector u_detector_1 (
@@ -346,7 +350,10 @@ module pasilla_ldpc (
   logic         abort_valid;
   logic         abort_ready;
   logic [15:0]  abort_status;
+  logic         abort_behind;
   logic         overrun;
+  logic [1:0]   results_ended;
+  logic         result_taken;
   logic [8:0]   free_pages;
 
   logic         read_valid;
@@ -399,7 +406,12 @@ module pasilla_ldpc (
     .abort_valid       (abort_valid),
     .abort_ready       (abort_ready),
     .abort_status      (abort_status),
+    .abort_behind      (abort_behind),
     .overrun           (overrun),
+    .sector_paired     (sector_paired),
+    .pair_room         (pair_room),
+    .results_ended     (results_ended),
+    .result_taken      (result_taken),
     .free_pages        (free_pages),
     .read_valid        (read_valid),
     .read_slot         (read_slot),
@@ -500,7 +512,6 @@ module pasilla_ldpc (
   logic         result_ready;
   logic [2:0]   result_slot;
   logic [15:0]  result_status;
-  logic         result_pending;
 
   defect_locator u_locator (
     .clk                (core_clock),
@@ -539,7 +550,7 @@ module pasilla_ldpc (
     .result_ready       (result_ready),
     .result_slot        (result_slot),
     .result_status      (result_status),
-    .result_pending     (result_pending),
+    .results_ended      (results_ended),
     .iteration_limit    (iteration_limit),
     .locator_rounds     (locator_rounds),
     .early_stop         (early_stop),
@@ -555,6 +566,8 @@ module pasilla_ldpc (
 
   logic sector_sent;
 
+  assign result_taken = result_valid && result_ready;
+
   bm_output u_output (
     .clk               (core_clock),
     .rst               (core_reset),
@@ -562,10 +575,10 @@ module pasilla_ldpc (
     .result_ready      (result_ready),
     .result_slot       (result_slot),
     .result_status     (result_status),
-    .result_pending    (result_pending),
     .abort_valid       (abort_valid),
     .abort_ready       (abort_ready),
     .abort_status      (abort_status),
+    .abort_behind      (abort_behind),
     .out_read_valid    (out_read_valid),
     .out_read_ready    (out_read_ready),
     .out_read_slot     (out_read_slot),

@@ -17,10 +17,10 @@ module bm_output_tb;
   logic         result_ready;
   logic [2:0]   result_slot = '0;
   logic [15:0]  result_status = '0;
-  logic         result_pending = 1'b0;
   logic         abort_valid = 1'b0;
   logic         abort_ready;
   logic [15:0]  abort_status = '0;
+  logic         abort_behind = 1'b0;
   logic         out_read_valid;
   logic         out_read_ready = 1'b1;
   logic [2:0]   out_read_slot;
@@ -289,33 +289,53 @@ module bm_output_tb;
     end
     $display("full rate: %0d beats in %0d cycles", BEATS, last_beat_cycle - first_beat_cycle + 1);
 
-    // Result and abort waiting together
+    // Result and abort waiting together, the result's decode ended first.
+    // The queue clears abort_behind once the result is taken.
     @(posedge clk);
     ready_percent = 50;
     taken_order.delete();
+    abort_behind = 1'b1;
     fork
       send_result(3'd5, 15'h0461);
       send_abort(15'h4404);
+      begin
+        wait (taken_order.size() != 0);
+        @(negedge clk);
+        abort_behind = 1'b0;
+      end
     join
     if (taken_order[0] != 1'b1) begin
-      $error("abort taken ahead of a waiting result");
+      $error("abort taken ahead of a result whose decode ended first");
       errors++;
     end
     wait_drained(4000);
 
-    // Abort held while a decoded sector is still in extraction
+    // Result and abort waiting together, the abort first
     taken_order.delete();
-    result_pending = 1'b1;
+    fork
+      send_result(3'd6, 15'h0462);
+      send_abort(15'h4406);
+    join
+    if (taken_order[0] != 1'b0) begin
+      $error("result taken ahead of an abort that ended first");
+      errors++;
+    end
+    wait_drained(4000);
+
+    // Abort held while a decoded sector whose decode ended is still in
+    // extraction
+    taken_order.delete();
+    abort_behind = 1'b1;
     fork
       send_abort(15'h4405);
       begin
         repeat (40) @(negedge clk);
         if (taken_order.size() != 0) begin
-          $error("abort taken while a result was pending");
+          $error("abort taken while a result that ended first was pending");
           errors++;
         end
         send_result(3'd4, 15'h0B21);
-        result_pending = 1'b0;
+        abort_behind = 1'b0;
       end
     join
     if (taken_order[0] != 1'b1) begin

@@ -52,7 +52,7 @@ module defect_locator_tb;
   logic         result_ready = 1'b0;
   logic [2:0]   result_slot;
   logic [15:0]  result_status;
-  logic         result_pending;
+  logic [1:0]   results_ended;
   logic [3:0]   iteration_limit = 4'd6;
   logic [1:0]   locator_rounds = 2'd3;
   logic         early_stop = 1'b0;
@@ -164,8 +164,8 @@ module defect_locator_tb;
       $error("command op %0d slot %0d, expected op %0d slot %0d", command_op, command_slot, op, slot);
       errors++;
     end
-    if (result_pending != (op == OP_EXTRACT)) begin
-      $error("result_pending %0d at command op %0d", result_pending, op);
+    if (results_ended != 2'(op == OP_EXTRACT)) begin
+      $error("results_ended %0d at command op %0d", results_ended, op);
       errors++;
     end
     if (op == OP_DECODE && (command_erase != erase || command_free != free
@@ -373,8 +373,8 @@ module defect_locator_tb;
     end
     @(negedge clk);
     result_ready = 1'b0;
-    if (result_pending) begin
-      $error("sector %0d: result_pending after the result was taken", entry.sequence_number);
+    if (results_ended != 2'd0) begin
+      $error("sector %0d: results_ended %0d after the result was taken", entry.sequence_number, results_ended);
       errors++;
     end
   endtask

@@ -32,7 +32,12 @@ module llr_store_tb;
   logic             abort_valid;
   logic             abort_ready = 1'b1;
   logic [15:0]      abort_status;
+  logic             abort_behind;
   logic             overrun;
+  logic [1:0]       sector_paired;
+  logic             pair_room;
+  logic [1:0]       results_ended = '0;
+  logic             result_taken = 1'b0;
   logic [8:0]       free_pages;
   logic             read_valid = 1'b0;
   logic [2:0]       read_slot = '0;
@@ -67,12 +72,14 @@ module llr_store_tb;
   logic [1:0]       drive_first = '0;
   logic [1:0]       drive_abort = '0;
   logic [1:0][3:0]  drive_code = '0;
+  logic [1:0]       drive_paired = '0;
 
   assign llr_valid      = drive_valid;
   assign llr_data       = drive_data;
   assign llr_first      = drive_first;
   assign llr_abort      = drive_abort;
   assign llr_abort_code = drive_code;
+  assign sector_paired  = drive_paired;
 
   llr_store dut (.*);
 
@@ -119,10 +126,18 @@ module llr_store_tb;
   // Detector drivers
   // ==========================================================================
 
+  // Each sector is paired at the deskew stage before its first group
+  task automatic pair(input int a);
+    drive_paired[a] = 1'b1;
+    @(negedge clk);
+    drive_paired[a] = 1'b0;
+  endtask
+
   task automatic stream_sector(input int a, input int s, input int gap_percent, input int unsigned seed,
                                input int abort_at, input logic [3:0] code);
     int unsigned state;
     state = seed;
+    pair(a);
     for (int t = 0; t < GROUPS; t++) begin
       while (next_random(state) % 100 < gap_percent)
         @(negedge clk);
@@ -144,6 +159,7 @@ module llr_store_tb;
   endtask
 
   task automatic idle_abort(input int a, input logic [3:0] code);
+    pair(a);
     drive_abort[a] = 1'b1;
     drive_code[a]  = code;
     @(negedge clk);

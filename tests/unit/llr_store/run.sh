@@ -21,6 +21,7 @@ verilator --binary --timing --assert -j 4 --output-split-cfuncs 0 -Wno-fatal -Wn
   "$root"/rtl/llr_store_slot_control.sv \
   "$root"/rtl/llr_store_collect.sv \
   "$root"/rtl/llr_store_queue.sv \
+  "$root"/rtl/llr_store_status_queue.sv \
   "$root"/rtl/llr_store_read_path.sv \
   "$root"/rtl/llr_store.sv \
   "$root"/rtl/clock_gate.sv \
