@@ -59,6 +59,8 @@ module lane_rx (
   logic        buffer_full;
   logic        write_enable;
   logic        core_in_reset;
+  logic        write_zero;
+  logic        write_hold;
   logic        overflow_lane;
 
   // Only 25 bits per entry are stored. The spare bit of the 26-bit entry is
@@ -93,7 +95,7 @@ module lane_rx (
   assign write_binary = gray_to_binary(write_gray);
   assign write_fill   = write_binary - gray_to_binary(read_gray_lane);
   assign buffer_full  = write_fill >= 4'd8;
-  assign write_enable = port_valid & ~buffer_full & ~lane_rst;
+  assign write_enable = port_valid & ~buffer_full & ~lane_rst & ~write_hold;
 
   // Storage
   always_ff @(posedge lane_clk) begin
@@ -103,10 +105,14 @@ module lane_rx (
   end
 
   // Write pointer. A lane reset alone holds the pointer, which is zeroed
-  // only while the core is seen in reset too.
+  // only while the core is seen in reset too. The zero is not a Gray step,
+  // so after it the write side takes no word until it sees the read pointer
+  // at zero as well, and the read side flushes until it sees this hold end.
+  assign write_zero = lane_rst & core_in_reset;
+
   always_comb begin
     write_gray_next = write_gray;
-    if (lane_rst && core_in_reset) begin
+    if (write_zero) begin
       write_gray_next = 4'd0;
     end else if (write_enable) begin
       write_gray_next = binary_to_gray(write_binary + 4'd1);
@@ -115,13 +121,14 @@ module lane_rx (
 
   always_ff @(posedge lane_clk) begin
     write_gray <= write_gray_next;
+    write_hold <= write_zero | (write_hold & (read_gray_lane != write_gray));
   end
 
   // Sticky overflow flag
   always_ff @(posedge lane_clk) begin
     if (lane_rst) begin
       overflow_lane <= 1'b0;
-    end else if (port_valid && buffer_full) begin
+    end else if (port_valid && buffer_full && !write_hold) begin
       overflow_lane <= 1'b1;
     end
   end
@@ -136,6 +143,10 @@ module lane_rx (
   logic [3:0] fill;
   logic       pending;
   logic       flushing;
+  logic       writer_in_reset;
+  logic       writer_left_reset;
+  logic       writer_hold;
+  logic       read_zero;
 
   // Crossings into the core domain
   sync_2ff #(
@@ -155,6 +166,14 @@ module lane_rx (
   );
 
   sync_2ff #(
+    .WIDTH (2)
+  ) u_writer_state_sync (
+    .clk (clk),
+    .d   ({write_hold, core_in_reset}),
+    .q   ({writer_hold, writer_in_reset})
+  );
+
+  sync_2ff #(
     .WIDTH (1)
   ) u_overflow_sync (
     .clk (clk),
@@ -166,20 +185,27 @@ module lane_rx (
   assign pending     = write_gray_core != read_gray;
 
   // The fill is registered before the watermark compare, which therefore
-  // lags by one cycle.
+  // lags by one cycle. It counts as zero while the read side flushes, which
+  // may step round the whole buffer after the write pointer was zeroed.
   always_ff @(posedge clk) begin
-    fill <= gray_to_binary(write_gray_core) - read_binary;
+    if (flushing) begin
+      fill <= 4'd0;
+    end else begin
+      fill <= gray_to_binary(write_gray_core) - read_binary;
+    end
   end
 
-  // Read pointer. Words are discarded while the lane is in reset and while
-  // the read side flushes after a core reset.
+  // Read pointer. A core reset holds it, and zeroes it only once the write
+  // side is seen holding a zeroed pointer, so both sides zero together.
+  // Otherwise it steps up to the synchronized write pointer, also after a
+  // zero that came too late for the core reset.
+  assign read_zero = rst & writer_hold & (write_gray_core == 4'd0);
+
   always_comb begin
     read_gray_next = read_gray;
-    if (rst) begin
-      if (lane_in_reset) begin
-        read_gray_next = 4'd0;
-      end
-    end else if (pending) begin
+    if (read_zero) begin
+      read_gray_next = 4'd0;
+    end else if (pending && !rst) begin
       read_gray_next = gray_step(read_gray);
     end
   end
@@ -188,14 +214,27 @@ module lane_rx (
     read_gray <= read_gray_next;
   end
 
+  // Words are discarded while the lane is in reset and while the read side
+  // flushes. The flush after a core reset lasts until the write side is
+  // seen out of it one cycle longer than the synchronizer shows, so that a
+  // write pointer zeroed at its last moment is seen holding first, and then
+  // until that hold ends.
+  always_ff @(posedge clk) begin
+    writer_left_reset <= ~writer_in_reset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || writer_hold) begin
+      flushing <= 1'b1;
+    end else if (!pending && !writer_in_reset && writer_left_reset) begin
+      flushing <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      flushing   <= 1'b1;
       word_valid <= 1'b0;
     end else begin
-      if (!pending) begin
-        flushing <= 1'b0;
-      end
       word_valid <= pending & ~flushing & ~lane_in_reset;
     end
   end
@@ -230,16 +269,16 @@ module lane_rx (
   // Assertions
   // ==========================================================================
 
-  // Outside the joint reset, every pointer change is one Gray step
+  // Outside a zero, every pointer change is one Gray step
   always_ff @(posedge lane_clk) begin
-    if (!(lane_rst && core_in_reset)) begin
+    if (!write_zero) begin
       write_pointer_step : assert ((write_gray_next == write_gray) || (write_gray_next == gray_step(write_gray)))
         else $error("lane_rx: write pointer moved by more than one Gray step");
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!(rst && lane_in_reset)) begin
+    if (!read_zero) begin
       read_pointer_step : assert ((read_gray_next == read_gray) || (read_gray_next == gray_step(read_gray)))
         else $error("lane_rx: read pointer moved by more than one Gray step");
     end
