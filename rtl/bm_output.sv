@@ -58,11 +58,14 @@ module bm_output #(
   // outputs come from flops alone and never wait on bm_ready. Results leave
   // in the order their sectors ended, so the abort at the queue head waits
   // for the decoded results that ended before it, and a decoded result
-  // waits for an abort that ended before it.
+  // waits for an abort that ended before it. The registered abort_first
+  // lags the queue by a cycle, which is shorter than any extraction, and
+  // after a transfer is taken the selection waits longer than that.
 
   logic        reset_pending;
   logic        result_waiting;
   logic        abort_waiting;
+  logic        abort_first;
   logic        active;
   logic        decoded;
   logic [14:0] transfer_status;
@@ -71,8 +74,8 @@ module bm_output #(
   logic        take_abort;
 
   assign selectable   = !active && !reset_pending;
-  assign result_ready = selectable && result_waiting && !(abort_valid && !abort_behind);
-  assign abort_ready  = selectable && abort_waiting && !abort_behind;
+  assign result_ready = selectable && result_waiting && !abort_first;
+  assign abort_ready  = selectable && abort_waiting && abort_first;
   assign take_result  = result_valid && result_ready;
   assign take_abort   = abort_valid && abort_ready;
 
@@ -80,9 +83,11 @@ module bm_output #(
     if (rst) begin
       result_waiting <= 1'b0;
       abort_waiting  <= 1'b0;
+      abort_first    <= 1'b0;
     end else begin
       result_waiting <= result_valid && !result_ready;
       abort_waiting  <= abort_valid && !abort_ready;
+      abort_first    <= abort_valid && !abort_behind;
     end
   end
 
