@@ -119,6 +119,7 @@ $(OUTLINE): $(SUMS)/outline.sum
 	NETLIST=$(NETLIST) DESIGN_NAME=$(DESIGN_NAME) OUTLINE_FILE=$@ \
 	CORE_UTILIZATION_PCT=$(CORE_UTILIZATION_PCT) CORE_MARGIN_UM=$(CORE_MARGIN_UM) \
 	CORE_WIDTH_RATIO=$(CORE_WIDTH_RATIO) CORE_HEIGHT_RATIO=$(CORE_HEIGHT_RATIO) \
+	FROZEN_CORE_UM='$(FROZEN_CORE_UM)' \
 	$(LAYOUT_RUN) flow/scripts/outline.tcl > $(BUILD)/outline.log 2>&1 || { tail -20 $(BUILD)/outline.log; exit 1; }
 	@grep -A5 "^cell area" $(BUILD)/outline.log
 

@@ -28,11 +28,15 @@ LAYOUT_DONT_USE = $(filter-out SDF*,$(CELL_DONT_USE)) *_ASAP7_75t_SL
 # Outline
 # ----------------------------------------------------------------------------
 
-# Cells and macros fill 58% of the core, which is 2 wide by 3 high.
+# Cells and macros fill 58% of the core, which is 2 wide by 3 high. The
+# core is the one sized so for the netlist of the RTL freeze (commit
+# 7bc63c2), whose outline the limits hold. Later repairs add a few hundred
+# cells, and their start utilization is reported against the same core.
 CORE_UTILIZATION_PCT = 58
 CORE_WIDTH_RATIO     = 2
 CORE_HEIGHT_RATIO    = 3
 CORE_MARGIN_UM       = 2.16
+FROZEN_CORE_UM       = 300.564 450.900
 
 # Region edges in x, from the west edge of the core
 FRONT_END_END_UM     = 60

@@ -54,6 +54,12 @@ set core_height [expr {$core_width * $env(CORE_HEIGHT_RATIO) / $env(CORE_WIDTH_R
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
+# The frozen outline, where one is set
+if {[llength $env(FROZEN_CORE_UM)] == 2} {
+    puts [format "sized core     %10.3f x %.3f um" $core_width $core_height]
+    lassign $env(FROZEN_CORE_UM) core_width core_height
+}
+
 set margin      $env(CORE_MARGIN_UM)
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
