@@ -63,7 +63,8 @@ check:
 - between the end of a sector's samples and the next mark there are at
   least 32 samples on each lane.
 
-Lane input is ignored while the lane is in reset. A word that finds the
+Lane input is ignored from the second rising edge of rclkN after
+laneN_rst_n falls until the fifth rising edge after it rises. A word that finds the
 elastic buffer full is dropped and sets the lane's overflow flag.
 
 3 Buffer-manager interface
@@ -108,10 +109,18 @@ Code  Name          Data  Meaning
 
 Results leave in the order in which sectors end: decoded sectors in the
 order their decode ends, aborted sectors when the abort happens. A
-status-only beat is never inserted inside another sector's 288 beats. When
-a decode and an abort end in the same cycle, the decoded sector goes first.
-When both actuators complete a sector in the same cycle, actuator 0 is
-decoded first.
+status-only beat is never inserted inside another sector's 288 beats. A
+core reset ends a transfer early, and the core-reset beat follows the beats
+already sent. When a decode ends in the cycle in which an abort's result
+is queued, the abort goes first. When both actuators complete a sector in
+the same cycle, actuator 0 is decoded first.
+
+While bm_ready is low, up to eight status-only results wait in the block.
+No new sector is paired while the waiting status-only results and the
+paired sectors that have not yet ended number more than six. The lane
+words of such a sector are discarded as for a disabled actuator, and it
+gets no result and no sector number. So every paired sector gets exactly
+one result, however long bm_ready stays low.
 
 4 Register port
 ===============
@@ -134,8 +143,8 @@ and stay stable until reg_ack has risen.
 reg_ack is low and no request is accepted while the core is in reset. A
 request that is high when the core reset releases is taken as a new
 request. The port takes one request at a time, so two accesses never meet
-on one register. Accesses from the port and internal updates of a counter
-in the same cycle are resolved as stated in the register table.
+on one register. Accesses from the port and internal updates in the same
+cycle are resolved as stated below the register table.
 
 4.2 Registers
 -------------
@@ -179,17 +188,24 @@ counters SECTORS, BUSY and OVERRUNS are 32 bits, wrap around and are
 cleared by the core reset only. The decoder is busy in every cycle in which
 it reads, computes, writes back or extracts for a sector.
 
+A slip in the cycle of a STATUS clear stays set. A read of a counter, FREE
+or WATERn returns the value before an update in the same cycle, and the
+update shows at the next read.
+
 Configuration registers are read by the data path when a sector is paired
 (COMBINE, TARGET) or when its decode starts (DECODE, THRESHOLD, CONTROL bits
 2 and 3); a write during a sector takes effect at the next one. BUDGET is
-read at each admission test.
+read at each admission test. CONTROL bits 0 and 1 act at once: a disabled
+actuator discards its lanes' words and starts no sector, and a sector
+already paired is finished.
 
 5 Resets
 ========
 
-The effect of each reset alone is given below. A reset of a domain lasts
-from the assertion of its port until its synchronizer releases, four to
-five cycles of its clock after the port is released.
+The effect of each reset alone is given below. A domain's reset takes
+effect on the third rising edge of its clock after its port falls, and
+until that edge its ports work as before (up to three beats can still be
+transferred). It releases four to five cycles after the port rises.
 
 ==================  ==================================================================
 Reset               Effect
@@ -201,12 +217,14 @@ laneN_rst_n alone   Lane N input is ignored and its write pointer holds. The sec
                     Other lanes, the decoder and the ports continue. The lane's
                     overflow flag is cleared.
 core_rst_n alone    All core state returns to idle, every page is freed and the
-                    registers return to their reset values. bm_valid and reg_ack are
-                    low and no request is accepted until the synchronizer has
-                    released. The first beat after the release is a status-only
-                    "core reset" beat. The read sides of the elastic buffers flush up
-                    to the write pointers; the write sides keep running and stop
-                    when their buffer is full.
+                    registers return to their reset values. From the third core_clk
+                    edge after core_rst_n falls until the synchronizer releases,
+                    bm_valid and reg_ack are low and no request is accepted. The
+                    first beat after the release is a status-only "core reset"
+                    beat. The read sides discard the lane words taken up to 14
+                    core cycles after core_rst_n is released; later words are
+                    delivered. The write sides keep running and stop when their
+                    buffer is full.
 all together        As core_rst_n, and every elastic buffer pointer is zeroed. This
                     is the power-up reset: all five resets low together for at least
                     100 ns with every clock running.

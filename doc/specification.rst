@@ -84,12 +84,12 @@ no register of a held pointer sees the reset arrive between two edges. The
 ASAP7 scan flop has no reset pin, which is a second reason for synchronous
 resets.
 
-A domain is in reset from the assertion of its port until its reset output
-releases, which is four to five clock cycles after the port is released.
-The minimum reset pulse at a port is 4 ns. At power-up, core_rst_n and all
-four lane resets must be low together for at least 100 ns with every clock
-running, because the elastic buffer pointers are zeroed only while both
-sides of a buffer see their reset (section 3.1).
+A domain's reset takes effect on the third rising edge of its clock after
+its port falls, and releases four to five cycles after the port rises. The
+minimum reset pulse at a port is 4 ns. At power-up, core_rst_n and all four
+lane resets must be low together for at least 100 ns with every clock
+running, because the elastic buffer pointers are zeroed only when a lane
+reset meets a core reset (section 3.1).
 
 The effect of each reset alone is given in the interface document, section
 Resets.
@@ -125,8 +125,17 @@ register of that lane.
 A reset of one side alone stops that side and holds its pointer. After a
 core reset the read side flushes the buffer by stepping its pointer, one
 entry per cycle, up to the synchronized write pointer, and discards those
-words. Both pointers are zeroed only while both sides are in reset: each
-side sees the other side's reset through a two-flop synchronizer.
+words. The fill counts as 0 while it flushes.
+
+The write side alone decides when both pointers are zeroed, so that a lane
+reset and a core reset that meet leave them equal. It zeroes its pointer
+while it is in reset and sees the core reset through a two-flop
+synchronizer, and then takes no word until it sees the read pointer at 0.
+The read side zeroes its pointer only in a core reset in which it sees this
+hold and a zero write pointer. Otherwise it steps round to the zeroed write
+pointer. Its flush lasts until it has seen the write side out of the core
+reset for two cycles and the hold has ended, so that a zero written at the
+last moment of the write side's view is also flushed.
 
 3.2 Deskew and combine
 ----------------------
@@ -177,6 +186,12 @@ stores, sets the sticky slip bit of the actuator, aborts the sector in
 progress (status "deskew slip") and returns to waiting for marks. A lane
 reset of either lane of the actuator, and a core reset, also flush both
 stores; a lane reset aborts the sector in progress with status "lane reset".
+The words of both lanes of an actuator that are taken while either lane's
+reset port is low, and up to 7 ns after it rises, are discarded.
+
+An actuator pairs no new sector while the LLR store could not hold a
+status-only result for it (section 3.4), and then discards its words as if
+it were disabled.
 
 3.3 Soft detector
 -----------------
@@ -267,7 +282,18 @@ A page table for each sector in the store maps column blocks to pages. When
 the final decode of a sector ends, the pages of its column blocks 24 to 95
 are freed, and the hard decisions are written into the pages of its column
 blocks 0 to 23 (section 3.7). Those are freed when the last beat of the
-sector has been accepted.
+sector has been accepted. Freed pages return to the free pool one per cycle
+in which the page table is free, starting at the abort, the decode end or
+the last beat.
+
+Status-only results (abort, overrun) wait in a queue of eight entries
+until bm_output takes them. Each paired sector ends either as one
+status-only result or as one stored sector. A new sector is paired only
+while the waiting results and the paired sectors that have not ended number
+six or fewer, so the queue never overflows however long bm_ready stays
+low. Each entry keeps the number of decoded results whose decode had ended
+before it was queued and which have not been taken, and bm_output sends
+those first, so results leave in the order their sectors ended.
 
 The burst map macro (256x32) holds one word of 24 bits per column block,
 address c, bit g for group 24c + g. Its upper eight bits are written as 0.

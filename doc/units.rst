@@ -104,8 +104,8 @@ Port                Dir  Width  Meaning
 ==================  ===  =====  ===========================================================
 ref_*, sec_*        in          word_valid, word_data, word_sync and lane_in_reset of the
                                 reference (even) and second (odd) lane
-enable              in   1      actuator enable; while low, words are discarded and no
-                                sector starts
+enable              in   1      actuator enable and the LLR store's pair_room; while low,
+                                words are discarded and no sector starts
 offset              in   5      sampled at pairing
 weight0, weight1    in   4      sampled at pairing
 shift               in   3      sampled at pairing
@@ -116,6 +116,7 @@ sample_first        out  1      with the first group of a sector
 sector_abort        out  1      pulse: the sector in progress is abandoned
 abort_code          out  4      with sector_abort: 4 lane reset, 5 deskew slip
 slip                out  1      pulse: a slip (also outside a sector), for the sticky bit
+sector_paired       out  1      pulse, a cycle after the two lanes' marks are paired
 ==================  ===  =====  ===========================================================
 
 A sector is in progress from its first group until its 9,216th group has
@@ -160,6 +161,12 @@ ready_sequence      out  4      its sector number
 abort_valid         out  1      valid/ready: a status-only result for an aborted or
 abort_ready         in   1      overrun sector
 abort_status        out  16     status word without bit 15
+abort_behind        out  1      a decoded result whose decode ended before this abort
+                                was queued has not been taken yet
+sector_paired       in   2      from the deskew stages
+pair_room           out  1      registered: a new sector may be paired
+results_ended       in   2      from the locator
+result_taken        in   1      bm_output takes a decoded result
 free_pages          out  9      free pages now
 read_valid          in   1      decoder LLR read of one sub-word (fixed latency)
 read_slot           in   3
@@ -190,6 +197,13 @@ out_release_slot    in   3
 overrun             out  1      pulse: an overrun result has been taken, for OVERRUNS
 test_enable         in   1      test_mode, to the test pin of the store's clock gates
 ==================  ===  =====  ===========================================================
+
+Status-only results wait in a queue of eight entries. The store counts,
+per actuator, the sectors paired and not yet ended as a status-only result
+or a stored sector, and pair_room is low while those and the waiting
+entries number more than six. Each entry keeps results_ended, less a result
+taken in the same cycle, and counts it down with result_taken;
+abort_behind is that count of the head entry, not zero.
 
 There are six sector slots. A slot is taken at a sector's first group and
 given back when all its pages are free (after its last beat, or at an abort
@@ -261,9 +275,8 @@ result_valid        out     1      valid/ready: a decoded sector for bm_output
 result_ready        in      1
 result_slot         out     3
 result_status       out     16     status word without bit 15
-result_pending      out     1      a final decode has ended and its result has not yet
-                                   been taken; holds back aborts so that results leave
-                                   in the order their sectors end
+results_ended       out     2      decoded results whose final decode has ended and which
+                                   bm_output has not taken (0 to 2)
 iteration_limit     in      4      DECODE register
 locator_rounds      in      2      DECODE register
 early_stop          in      1      CONTROL bit 2
@@ -279,8 +292,8 @@ round_pages         in      8      BUDGET register
 ==================  ======  =====  ===========================================================
 Port                Dir     Width  Meaning
 ==================  ======  =====  ===========================================================
-result_*            in             from the locator, result_pending included
-abort_*             in             from llr_store
+result_*            in             from the locator
+abort_*             in             from llr_store, abort_behind included
 out_read_*          out/in         to llr_store
 out_release_*       out            to llr_store
 bm_data             out     128    block port
@@ -292,7 +305,7 @@ sector_sent         out     1      pulse: the last beat of a decoded sector was 
 
 After the core reset the first beat is the status-only core-reset beat
 (code 6, actuator 0, sequence 0). When a result and an abort are both
-waiting, the result goes first.
+waiting, the abort goes first unless abort_behind is high.
 
 11 Register port (reg_port)
 ===========================
