@@ -61,6 +61,8 @@ module lane_rx (
   logic        core_in_reset;
   logic        write_zero;
   logic        write_hold;
+  logic [2:0]  hold_timer;
+  logic        read_settled;
   logic        overflow_lane;
 
   // Only 25 bits per entry are stored. The spare bit of the 26-bit entry is
@@ -106,8 +108,13 @@ module lane_rx (
 
   // Write pointer. A lane reset alone holds the pointer, which is zeroed
   // only while the core is seen in reset too. The zero is not a Gray step,
-  // so after it the write side takes no word until it sees the read pointer
-  // at zero as well, and the read side flushes until it sees this hold end.
+  // so after it the write side takes no word until the read side reports
+  // that it stands at zero and sees a zero write pointer. The read pointer
+  // can pass through zero on its way to an older write pointer, so its
+  // value alone would not do. The timer keeps the hold for seven lane cycles
+  // after the last zero, longer than the report takes to leave the read
+  // side after the zero and return, so that a report of an earlier hold is
+  // not taken for this one.
   assign write_zero = lane_rst & core_in_reset;
 
   always_comb begin
@@ -121,7 +128,15 @@ module lane_rx (
 
   always_ff @(posedge lane_clk) begin
     write_gray <= write_gray_next;
-    write_hold <= write_zero | (write_hold & (read_gray_lane != write_gray));
+    write_hold <= write_zero | (write_hold & ~(read_settled & (hold_timer == 3'd0)));
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (write_zero) begin
+      hold_timer <= 3'd7;
+    end else if (hold_timer != 3'd0) begin
+      hold_timer <= hold_timer - 3'd1;
+    end
   end
 
   // Sticky overflow flag
@@ -147,6 +162,7 @@ module lane_rx (
   logic       writer_left_reset;
   logic       writer_hold;
   logic       read_zero;
+  logic       read_at_zero;
 
   // Crossings into the core domain
   sync_2ff #(
@@ -175,6 +191,14 @@ module lane_rx (
 
   sync_2ff #(
     .WIDTH (1)
+  ) u_read_settled_sync (
+    .clk (lane_clk),
+    .d   (read_at_zero),
+    .q   (read_settled)
+  );
+
+  sync_2ff #(
+    .WIDTH (1)
   ) u_overflow_sync (
     .clk (clk),
     .d   (overflow_lane),
@@ -195,11 +219,10 @@ module lane_rx (
     end
   end
 
-  // Read pointer. A core reset holds it, and zeroes it only once the write
-  // side is seen holding a zeroed pointer, so both sides zero together.
-  // Otherwise it steps up to the synchronized write pointer, also after a
-  // zero that came too late for the core reset.
-  assign read_zero = rst & writer_hold & (write_gray_core == 4'd0);
+  // Read pointer. A core reset holds it. It is zeroed while the write side
+  // is seen holding a zeroed pointer, so both sides zero together, and
+  // otherwise steps up to the synchronized write pointer.
+  assign read_zero = writer_hold & (write_gray_core == 4'd0);
 
   always_comb begin
     read_gray_next = read_gray;
@@ -212,6 +235,13 @@ module lane_rx (
 
   always_ff @(posedge clk) begin
     read_gray <= read_gray_next;
+  end
+
+  // Report to the write side: its hold is seen, and both pointers stand at
+  // zero. The read pointer changed at least a cycle before, so its copy on
+  // the write side has settled when the report arrives.
+  always_ff @(posedge clk) begin
+    read_at_zero <= writer_hold & (read_gray == 4'd0) & (write_gray_core == 4'd0);
   end
 
   // Words are discarded while the lane is in reset and while the read side

@@ -101,8 +101,8 @@ reason = "the register port's four-phase request, through two flops into core_cl
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_lane_rx_*.write_gray", "u_lane_rx_*.read_gray", "u_lane_rx_*.overflow_lane", "u_lane_rx_*.u_core_reset_sync.second_stage", "u_lane_rx_*.write_hold"]
-reason = "Gray write and read pointers of the elastic buffers, the level of the lane overflow flag, and the write side's view of the core reset and its hold after a zero, each through two flops"
+from   = ["u_lane_rx_*.write_gray", "u_lane_rx_*.read_gray", "u_lane_rx_*.overflow_lane", "u_lane_rx_*.u_core_reset_sync.second_stage", "u_lane_rx_*.write_hold", "u_lane_rx_*.read_at_zero"]
+reason = "Gray write and read pointers of the elastic buffers, the level of the lane overflow flag, the write side's view of the core reset and its hold after a zero, and the read side's report that it stands at zero, each through two flops"
 
 [[crossing]]
 scheme = "reset"
