@@ -164,10 +164,18 @@ reach their pins within 833 ps, with no hold check.
 Each domain has its own active-low reset: core_rst_n and lane0_rst_n to
 lane3_rst_n. At power-up all five must be low together for at least 100 ns
 with every clock running, because the elastic buffer pointers are zeroed
-only while both sides of a buffer are in reset. After that, any reset may
-be asserted alone, for at least 4 ns, at any time; its effect on the other
-domains is given in the interface document, section Resets. A domain is in
-reset until four to five of its clock cycles after its port is released.
+only when a lane reset meets a core reset. After that, any reset may be
+asserted alone, for at least 4 ns, at any time, and resets may overlap in
+any order; their effect on the other domains is given in the interface
+document, section Resets. A domain's reset takes effect on the third
+rising edge of its clock after its port falls, and releases four to five
+cycles after the port rises.
+
+While bm_ready is low, up to eight status-only results wait in the block,
+and no new sector is paired while more than six results wait or are owed
+to paired sectors (interface document, Buffer-manager interface). A buffer
+manager that holds bm_ready low for long therefore loses the sectors that
+arrive meanwhile without a result for them.
 
 In functional mode test_mode and scan_en are 0. In shift mode both are 1,
 every clock mux passes scan_clk (200 MHz), and every flop shifts.

@@ -64,8 +64,10 @@ check:
   least 32 samples on each lane.
 
 Lane input is ignored from the second rising edge of rclkN after
-laneN_rst_n falls until the fifth rising edge after it rises. A word that finds the
-elastic buffer full is dropped and sets the lane's overflow flag.
+laneN_rst_n falls until the fifth rising edge after it rises. When a lane
+reset meets a core reset, its words are discarded up to eleven rclkN cycles
+after the later of the two releases. A word that finds the elastic buffer
+full is dropped and sets the lane's overflow flag.
 
 3 Buffer-manager interface
 ==========================

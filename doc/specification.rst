@@ -130,12 +130,16 @@ words. The fill counts as 0 while it flushes.
 The write side alone decides when both pointers are zeroed, so that a lane
 reset and a core reset that meet leave them equal. It zeroes its pointer
 while it is in reset and sees the core reset through a two-flop
-synchronizer, and then takes no word until it sees the read pointer at 0.
-The read side zeroes its pointer only in a core reset in which it sees this
-hold and a zero write pointer. Otherwise it steps round to the zeroed write
-pointer. Its flush lasts until it has seen the write side out of the core
-reset for two cycles and the hold has ended, so that a zero written at the
-last moment of the write side's view is also flushed.
+synchronizer, and then holds: it takes no word until the read side reports
+that it stands at 0 and sees a zero write pointer, and not before seven
+lane cycles after its last zero, so that a report of an earlier hold is
+never taken for this one. The read side zeroes its pointer whenever it sees
+this hold and a zero write pointer. Its flush after a core reset lasts
+until it has seen the write side out of the core reset for two cycles and
+the hold has ended, so that a zero written at the last moment of the write
+side's view is also flushed. When a lane reset meets a core reset, the
+lane's words are therefore discarded up to about eleven lane cycles after
+the later of the two releases.
 
 3.2 Deskew and combine
 ----------------------
