@@ -68,24 +68,20 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 36,
+    "seconds": 39,
     "plusargs": [
       "+test=workload_aligned",
       "+test=workload_offset",
       "+test=erased",
       "+test=lane_reset",
       "+test=core_reset",
-      "+test=registers",
       "+test=budget",
       "+test=lane_sweep",
       "+test=locator",
-      "+test=overflow",
-      "+test=scan_mode",
       "+test=full_load_locator",
-      "+test=deskew_limit",
-      "+test=abort_queue",
-      "+test=abort_order",
-      "+test=reset_overlap"
+      "+test=scan_mode+registers+overflow",
+      "+test=deskew_limit+reset_overlap",
+      "+test=abort_queue+abort_order"
     ]
   },
   "spec": "doc/specification.rst",

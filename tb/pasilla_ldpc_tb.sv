@@ -268,11 +268,22 @@ module pasilla_ldpc_tb;
     return $realtime / 1000.0;
   endfunction
 
+  // A run may hold several tests in sequence (+test=abort_queue+abort_order),
+  // each with its own summary line. The run passes if all of them pass.
+  int run_errors  = 0;
+  bit summarized  = 1'b0;
+
+  function automatic void summarize();
+    if (summarized) return;
+    summarized = 1'b1;
+    $display("SUMMARY test %s transfers %0d checked %0d errors %0d at %0.2f us", test_name, transfers_seen,
+             transfers_checked, errors - run_errors, now_us());
+  endfunction
+
   function automatic void conclude();
     if (concluded) return;
     concluded = 1'b1;
-    $display("SUMMARY test %s transfers %0d checked %0d errors %0d at %0.2f us", test_name, transfers_seen,
-             transfers_checked, errors, now_us());
+    summarize();
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -301,25 +312,44 @@ module pasilla_ldpc_tb;
 
   localparam real SCAN_PERIOD_NS = 5.0;
 
-  // The scan run sets test_mode from the start and leaves core_clk low, so
-  // that every domain can only run from scan_clk.
+  // Clocks run while clocks_held is clear and stop low at the end of their
+  // cycle once it is set. A later test of a sequence starts them again, so
+  // its clock phases are those of a run from time zero, to within the 1 ps
+  // rounding of the edge times. The scan run sets test_mode and leaves
+  // core_clk low, so that every domain can only run from scan_clk.
+  bit clocks_held  = 1'b1;
+  bit scan_clocked = 1'b0;
+
   initial begin
     real edge_ns;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.833;
-    if ($test$plusargs("test=scan_mode")) begin
-      test_mode = 1'b1;
-      edge_ns = SCAN_PERIOD_NS / 2.0;
-      forever begin
+    forever begin
+      wait (!clocks_held && !scan_clocked);
+      edge_ns = $realtime;
+      while (!clocks_held && !scan_clocked) begin
+        edge_ns = edge_ns + period_ns / 2.0;
         #(edge_ns - $realtime);
-        scan_clk = ~scan_clk;
-        edge_ns = edge_ns + SCAN_PERIOD_NS / 2.0;
+        core_clk = 1'b1;
+        edge_ns = edge_ns + period_ns / 2.0;
+        #(edge_ns - $realtime);
+        core_clk = 1'b0;
       end
     end
-    edge_ns = period_ns / 2.0;
+  end
+
+  initial begin
+    real edge_ns;
     forever begin
-      #(edge_ns - $realtime);
-      core_clk = ~core_clk;
-      edge_ns = edge_ns + period_ns / 2.0;
+      wait (!clocks_held && scan_clocked);
+      edge_ns = $realtime;
+      while (!clocks_held && scan_clocked) begin
+        edge_ns = edge_ns + SCAN_PERIOD_NS / 2.0;
+        #(edge_ns - $realtime);
+        scan_clk = 1'b1;
+        edge_ns = edge_ns + SCAN_PERIOD_NS / 2.0;
+        #(edge_ns - $realtime);
+        scan_clk = 1'b0;
+      end
     end
   end
 
@@ -2024,11 +2054,13 @@ module pasilla_ldpc_tb;
   // Watchdog
   // ==========================================================================
 
-  bit watchdog_armed = 1'b0;
+  // Each test of a sequence moves the time limit on from its own start
+  bit  watchdog_armed = 1'b0;
+  real watchdog_end   = 0.0;
 
   initial begin
     wait (watchdog_armed);
-    #(watchdog_ns);
+    while ($realtime + 0.001 < watchdog_end) #(watchdog_end - $realtime);
     fail($sformatf("watchdog: time out at %0.1f us", now_us()));
     report_missing();
     conclude();
@@ -2044,12 +2076,16 @@ module pasilla_ldpc_tb;
     int  limit;
     int  rounds;
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.833;
     folder = {"tests/cases/", test_name};
+    run_errors = errors;
+    summarized = 1'b0;
     for (int actuator = 0; actuator < 2; actuator++)
       for (int record = 0; record < RECORDS_MAX; record++) record_done[actuator][record] = 1'b0;
     $display("RUN test %s core period %0.3f ns", test_name, period_ns);
+
+    scan_clocked = test_name == "scan_mode";
+    test_mode = scan_clocked;
 
     // Lane clocks at 750 MHz, actuator 1 at 375 MHz in the lane reset run
     if (test_name == "scan_mode") begin
@@ -2066,16 +2102,7 @@ module pasilla_ldpc_tb;
       set_lane_clock(2, test_name == "lane_reset" ? 2.6667 : 1.3333, 0.23);
       set_lane_clock(3, test_name == "lane_reset" ? 2.6667 : 1.3333, 0.87);
     end
-
-    case (test_name)
-      "workload_aligned", "workload_offset", "erased", "lane_reset", "core_reset", "registers", "budget",
-      "lane_sweep", "locator", "overflow", "scan_mode", "full_load_locator", "offset_sweep", "deskew_limit",
-      "abort_queue", "abort_order", "reset_overlap": ;
-      default: begin
-        fail($sformatf("unknown test '%s'", test_name));
-        conclude();
-      end
-    endcase
+    clocks_held = 1'b0;
 
     for (int lane = 0; lane < 4; lane++) load_lane(lane);
     load_register_writes();
@@ -2100,6 +2127,7 @@ module pasilla_ldpc_tb;
     watchdog_ns = longest_ns + 30000.0 + (record_count[0] + record_count[1]) * sector_ns;
     if (test_name == "workload_offset" || test_name == "full_load_locator")
       watchdog_ns = watchdog_ns + 9216 * 1.3333 / 2.0;
+    watchdog_end = $realtime + watchdog_ns;
     watchdog_armed = 1'b1;
     $display("WATCHDOG %0.1f us", watchdog_ns / 1000.0);
   endtask
@@ -2115,15 +2143,121 @@ module pasilla_ldpc_tb;
     return present < wanted ? wanted - present : 0.0;
   endfunction
 
-  initial begin : main
-    setup();
-    if (errors > 0) conclude();
+  // ==========================================================================
+  // Tests of a run
+  // ==========================================================================
 
-    if (test_name == "scan_mode") begin
-      scan_mode_run();
-      conclude();
+  string tests [$];
+
+  // +test=NAME, or several names joined by plus signs
+  function automatic void read_tests();
+    string listed;
+    int    start;
+    if (!$value$plusargs("test=%s", listed)) listed = "";
+    start = 0;
+    for (int index = 0; index <= listed.len(); index++) begin
+      if (index == listed.len() || listed[index] == "+") begin
+        tests.push_back(listed.substr(start, index - 1));
+        start = index + 1;
+      end
     end
 
+    foreach (tests[index]) begin
+      case (tests[index])
+        "workload_aligned", "workload_offset", "erased", "lane_reset", "core_reset", "registers", "budget",
+        "lane_sweep", "locator", "overflow", "scan_mode", "full_load_locator", "offset_sweep", "deskew_limit",
+        "abort_queue", "abort_order", "reset_overlap": ;
+        default: fail($sformatf("unknown test '%s'", tests[index]));
+      endcase
+      if (tests.size() > 1 && (tests[index] == "lane_sweep" || tests[index] == "offset_sweep"))
+        fail($sformatf("%s must run alone, since a restart between tests leaves the sweep state as it is", tests[index]));
+    end
+  endfunction
+
+  // Every reset low and every clock stopped, then the bench as it stands at
+  // time zero. The next test starts its clocks and holds the resets for
+  // its own power-up.
+  localparam real RESTART_NS = 20.0;
+
+  task automatic restart();
+    monitoring = 1'b0;
+    watchdog_end = $realtime + 1000.0;
+    $display("RESTART %0.2f us every reset low and every clock stopped", now_us());
+
+    // Resets and clocks
+    core_rst_n = 1'b0;
+    clocks_held = 1'b1;
+    lane0.clear();
+    lane1.clear();
+    lane2.clear();
+    lane3.clear();
+    lane0.reset_n = 1'b0;
+    lane1.reset_n = 1'b0;
+    lane2.reset_n = 1'b0;
+    lane3.reset_n = 1'b0;
+    #(RESTART_NS);
+
+    // Port and monitor
+    port_taken         = 1'b0;
+    reg_addr           = 12'd0;
+    reg_wdata          = 32'd0;
+    reg_write          = 1'b0;
+    reg_req            = 1'b0;
+    bm_ready           = 1'b1;
+    beat_count         = 0;
+    stalled            = 1'b0;
+    held_data          = '0;
+    held_status        = '0;
+    reset_beat_pending = 1'b0;
+    reset_cycles       = 0;
+    transfers_seen     = 0;
+    transfers_checked  = 0;
+    decoded_count      = 0;
+    overrun_count      = 0;
+    slip_seen          = 2'b00;
+    forbid_ok          = 2'b00;
+    checked_statuses.delete();
+    ready_random       = 1'b0;
+    ready_hold         = 1'b0;
+    ready_lfsr         = 16'hACE1;
+    ready_stall        = 0;
+    order_checked      = 1'b0;
+    order_expected.delete();
+
+    // Vectors and configuration
+    record_count       = '{0, 0};
+    variable_count     = 0;
+    write_count        = 0;
+    control_value      = 32'h0000_000B;
+    decode_value       = 32'h0000_0306;
+    combine_value      = '{32'h0003_4404, 32'h0003_4404};
+
+    // Scenario state
+    idle_resets        = 0;
+    figure_run         = 1'b0;
+    locator_seen       = 1'b0;
+    figure_points      = 0;
+    busy_first         = 0;
+    sectors_first      = 0;
+    busy_last          = 0;
+    sectors_last       = 0;
+    full_load          = 1'b0;
+    polling            = 1'b0;
+    poller_done        = 1'b0;
+    free_cycles.delete();
+    free_values.delete();
+    lowest_free        = FREE_PAGES;
+    highest_fill       = 0;
+    iteration_pages    = 18;
+    busy_started       = 1'b0;
+    busy_previous      = 0;
+    busy_checked       = 0;
+    busy_worst         = 0;
+    six_iteration_seen = 0;
+    locator_judged     = 1'b0;
+  endtask
+
+  task automatic run_test();
     power_up();
     wait_cycles(30);
 
@@ -2189,6 +2323,21 @@ module pasilla_ldpc_tb;
     if (full_load) full_load_finish();
     final_checks();
     report_missing();
+  endtask
+
+  initial begin : main
+    read_tests();
+    if (errors > 0) conclude();
+
+    foreach (tests[index]) begin
+      if (index > 0) restart();
+      test_name = tests[index];
+      setup();
+      if (errors > run_errors) conclude();
+      if (test_name == "scan_mode") scan_mode_run();
+      else run_test();
+      summarize();
+    end
     conclude();
   end
 

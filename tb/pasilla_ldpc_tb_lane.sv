@@ -38,6 +38,7 @@ module pasilla_ldpc_tb_lane #(
   int          burst      = 0;
   bit          burst_mark = 1'b0;
   logic [23:0] noise      = 24'h5A3C96;
+  int          run        = 0;
 
   // ==========================================================================
   // Vector file
@@ -92,7 +93,8 @@ module pasilla_ldpc_tb_lane #(
   // 0.5 ns and words change on its falling edge, which lies inside the
   // 100 to 600 ps input window and costs the simulator no extra time step.
   // Clearing running parks the clock low after the current cycle, because
-  // every lane edge costs simulation time even on an idle lane.
+  // every lane edge costs simulation time even on an idle lane. A clock
+  // that starts again takes its phase from that time.
   initial begin
     real edge_ns;
     wait (running);
@@ -105,7 +107,7 @@ module pasilla_ldpc_tb_lane #(
       edge_ns = edge_ns + period_ns;
       if (!running) begin
         wait (running);
-        if (edge_ns < $realtime) edge_ns = $realtime + phase_ns;
+        edge_ns = $realtime + phase_ns;
       end
     end
   end
@@ -151,11 +153,35 @@ module pasilla_ldpc_tb_lane #(
     length = index;
   endtask
 
-  // Park the clock once the stream has been played
+  // Park the clock once the stream has been played. A park left waiting
+  // from an earlier run of a sequence does nothing.
   task automatic park();
+    int began;
+    began = run;
     wait_index(length);
     wait_edges(8);
-    running = 1'b0;
+    if (run == began) running = 1'b0;
+  endtask
+
+  // Back to the state at time zero for the next run of a sequence. The
+  // clock stops low after its current cycle.
+  task automatic clear();
+    run++;
+    running    = 1'b0;
+    playing    = 1'b0;
+    paced      = 1'b0;
+    available  = 0;
+    period_ns  = 1.333;
+    phase_ns   = 0.0;
+    length     = 0;
+    index      = 0;
+    edges      = 0;
+    burst      = 0;
+    burst_mark = 1'b0;
+    noise      = 24'h5A3C96;
+    valid      = 1'b0;
+    sync       = 1'b0;
+    data       = 24'd0;
   endtask
 
   // ==========================================================================
