@@ -229,8 +229,12 @@ RUNS = [
         ([one_pass(), one_pass()], [clean(abort=sector.LANE_RESET, length=CUT_LENGTH)]),
         gaps=({0: HOLD_GAP}, {}), readme=True),
     # Lanes 2 and 3 start right after the last pair of lane and core resets,
-    # so that their mark follows the core reset by about 12 cycles.
-    Run(19, "reset_overlap", [], ([], [quick()]), lead=LEAD, readme=True),
+    # so that their first mark follows the core reset by about 12 cycles.
+    # The bench stops them two words ahead of each later mark and starts
+    # them again in the reset pair before it. A core reset precedes each of
+    # these sectors, so their numbers start again from 0.
+    Run(19, "reset_overlap", [], ([], [quick(), quick(restart=True), quick(restart=True)]), lead=LEAD,
+        readme=True),
     Run(15, "offset_sweep", [(CONTROL, 0x0F), (COMBINE[0], 0x00034400), (COMBINE[1], 0x00034410)],
         ([quick(combine=0x00034400 | offset) for offset in OFFSET_ORDER[:16]],
          [quick(combine=0x00034400 | offset) for offset in OFFSET_ORDER[16:]]),

@@ -353,7 +353,12 @@ module pasilla_ldpc_tb;
     end
   end
 
-  always @(posedge core_clk) core_cycles++;
+  real core_edge_ns = 0.0;
+
+  always @(posedge core_clk) begin
+    core_cycles++;
+    core_edge_ns = $realtime;
+  end
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
@@ -789,6 +794,10 @@ module pasilla_ldpc_tb;
     end
   endfunction
 
+  // The overlap run resets the core only while no sector is in the block,
+  // so its resets drop no result.
+  bit keep_records = 1'b0;
+
   always @(negedge core_rst_n) begin
     if (monitoring) begin
       if (beat_count != 0) $display("NOTE core reset cut a transfer after %0d beats", beat_count);
@@ -798,7 +807,7 @@ module pasilla_ldpc_tb;
       decoded_count      = 0;
       overrun_count      = 0;
       slip_seen          = 2'b00;
-      drop_lost_records();
+      if (!keep_records) drop_lost_records();
     end
   end
 
@@ -1489,9 +1498,37 @@ module pasilla_ldpc_tb;
   // reset. Then lane 3 is released 0.9 to 3.5 ns before a 5 ns core reset,
   // at a spread of phases of its clock. After the last pair, lanes 2 and 3
   // mark a sector about 12 cycles after the core reset's release.
-  localparam int  OVERLAP_INSIDE = 3;
-  localparam int  OVERLAP_AFTER  = 8;
-  localparam real JOINT_RESET_NS = 100.3;
+  //
+  // Two more pairs follow, each with a sector of its own. A 4 ns reset of
+  // lane 3 starts 0.1 ns before the release of a 15 ns core reset while
+  // lanes 2 and 3 stream, and 0.5 ns after it with the lanes idle. Lanes 2
+  // and 3 then mark their sector within a lane cycle after 12.5 and 14 ns
+  // from lane 3's release. The bursts before these pairs leave the pointers
+  // at 15 and at 1, next to zero on either side, where a late zero of the
+  // write pointer matters most.
+  localparam int  OVERLAP_INSIDE  = 3;
+  localparam int  OVERLAP_AFTER   = 8;
+  localparam int  OVERLAP_RELEASE = 2;
+  localparam real JOINT_RESET_NS  = 100.3;
+  localparam real CORE_PULSE_NS   = 15.0;
+  localparam real LANE_PULSE_NS   = 4.0;
+  localparam int  HALF_SECTOR     = 4608;
+
+  // The stream starts 4 ns before the core release, so that no buffer takes
+  // more than 8 words while its read side is held.
+  localparam real STREAM_LEAD_NS  = 4.0;
+
+  // Both pairs start 0.4 ns after a rising edge of rclk3 that lies 0.55 to
+  // 0.75 ns after one of core_clk, so that every run meets the same phases.
+  // A write pointer zeroed late loses the streaming pair's sector at these
+  // phases and at those up to 0.4 ns either side of the start.
+  localparam real PHASE_LOW_NS    = 0.55;
+  localparam real PHASE_HIGH_NS   = 0.75;
+  localparam real RELEASE_ALIGN   = 0.4;
+
+  // Six iterations, the detector and the 288 beats take about 7,550 cycles
+  // after the last word of a sector.
+  localparam int  RESULT_CYCLES   = 9000;
 
   real inside_start_ns [OVERLAP_INSIDE] = '{30.0, 17.3, 51.1};
   real inside_width_ns [OVERLAP_INSIDE] = '{4.7, 4.0, 5.0};
@@ -1500,6 +1537,10 @@ module pasilla_ldpc_tb;
   real lane_width_ns   [OVERLAP_AFTER]  = '{4.0, 4.6, 5.2, 5.8, 6.4, 7.0, 7.5, 8.0};
   real edge_delay_ns   [OVERLAP_AFTER]  = '{1.29, 0.1, 1.12, 0.27, 0.95, 0.44, 0.78, 0.61};
   int  after_words     [OVERLAP_AFTER]  = '{25, 11, 30, 13, 20, 27, 15, 28};
+  real release_start   [OVERLAP_RELEASE] = '{-0.1, 0.5};
+  real release_mark_ns [OVERLAP_RELEASE] = '{12.5, 14.0};
+  bit  release_stream  [OVERLAP_RELEASE] = '{1'b1, 1'b0};
+  int  release_words   [OVERLAP_RELEASE] = '{15, 1};
 
   task automatic joint_reset();
     core_rst_n = 1'b0;
@@ -1521,6 +1562,14 @@ module pasilla_ldpc_tb;
     wait_cycles(16);
   endtask
 
+  // Every lane keeps within its buffer in these trials
+  task automatic overlap_overflow(string label);
+    logic [31:0] flags;
+    read_register(STATUS, flags);
+    if (flags[5:2] != 4'd0)
+      fail($sformatf("STATUS reads 0x%08h after %s, an overflow where no lane filled its buffer", flags, label));
+  endtask
+
   // Fill within 0 to 8 after the resets. An idle lane must read 0 from the
   // core reset's release on, and again once the watermarks have restarted,
   // because its pointers must be equal.
@@ -1535,6 +1584,7 @@ module pasilla_ldpc_tb;
       else if (idle && water != 32'd0)
         fail($sformatf("WATER%0d reads 0x%08h on an idle lane after %s, wanted 0", lane, water, label));
     end
+    overlap_overflow(label);
     if (!idle) return;
     wait_cycles(16);
     for (int lane = 0; lane < 4; lane++) begin
@@ -1584,20 +1634,110 @@ module pasilla_ldpc_tb;
     overlap_check(label, !last);
   endtask
 
-  task automatic reset_overlap_scenario();
+  // Both lanes of a sector stream through their buffers
+  task automatic overlap_streams(int sector);
     logic [31:0] water;
+    string       label;
+    wait_lane_index(2, lane_mark(2, sector) + HALF_SECTOR);
+    label = $sformatf("the resets before sector %0d", sector);
+    for (int lane = 2; lane < 4; lane++) begin
+      read_register(WATER0 + 12'(lane), water);
+      if (water[7:4] == 4'd0 || water[3:0] > water[7:4] || water[7:4] > 4'd8)
+        fail($sformatf("WATER%0d reads 0x%08h while lane %0d streams after %s", lane, water, lane, label));
+    end
+    overlap_overflow(label);
+  endtask
+
+  // A sector's result follows its last word within RESULT_CYCLES. One that
+  // is lost is noted, so that the later sectors are still judged.
+  task automatic overlap_result(int sector);
+    for (int cycle = 0; cycle < RESULT_CYCLES && !record_done[1][sector]; cycle++) @(posedge core_clk);
+    if (!record_done[1][sector]) begin
+      fail($sformatf("a1 record %0d (status 0x%04h) never arrived", sector, record_head(1, sector)[15:0]));
+      record_done[1][sector] = 1'b1;
+    end
+  endtask
+
+  // Lanes 2 and 3 stop two words ahead of the sector's mark, and the pair
+  // waits until the sector before has left the block.
+  task automatic overlap_stop(int sector);
+    fork
+      begin
+        wait_lane_index(2, lane_mark(2, sector) - 2);
+        set_lane_playing(2, 1'b0);
+      end
+      begin
+        wait_lane_index(3, lane_mark(3, sector) - 2);
+        set_lane_playing(3, 1'b0);
+      end
+    join
+    overlap_result(sector - 1);
+  endtask
+
+  // The lanes start again on a rising edge of rclk3, three cycles ahead of
+  // the wanted mark, and their first two lines are plain words.
+  task automatic overlap_release(int trial);
+    string label;
+    string side;
+    string lanes;
+    int    sector;
+    real   released;
+    sector = trial + 1;
+    overlap_burst(release_words[trial]);
+    do @(posedge rclk3); while ($realtime - core_edge_ns < PHASE_LOW_NS || $realtime - core_edge_ns >= PHASE_HIGH_NS);
+    #(RELEASE_ALIGN);
+
+    side = release_start[trial] < 0.0 ? "before" : "after";
+    lanes = release_stream[trial] ? "streaming" : "idle";
+    label = $sformatf("a %0.0f ns core reset with a %0.0f ns reset of lane 3 from %0.1f ns %s its release, lanes %s",
+                      CORE_PULSE_NS, LANE_PULSE_NS, release_start[trial] < 0.0 ? -release_start[trial] :
+                      release_start[trial], side, lanes);
+    $display("RESET %0.2f us %s", now_us(), label);
+    core_rst_n = 1'b0;
+    fork
+      begin
+        #(CORE_PULSE_NS);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(CORE_PULSE_NS + release_start[trial]);
+        pulse_lane_reset(3, LANE_PULSE_NS);
+        released = $realtime;
+      end
+      if (release_stream[trial]) begin
+        #(CORE_PULSE_NS - STREAM_LEAD_NS);
+        set_lane_burst(2, 64, 1'b0);
+        set_lane_burst(3, 64, 1'b0);
+      end
+    join
+
+    #(released + release_mark_ns[trial] - 3.0 * lane_period(3) - $realtime);
+    @(posedge rclk3);
+    for (int lane = 2; lane < 4; lane++) begin
+      set_lane_burst(lane, 0, 1'b0);
+      set_lane_playing(lane, 1'b1);
+    end
+    wait_lane_index(3, lane_mark(3, sector) + 1);
+    $display("MARK %0.2f us sector %0d on lanes 2 and 3, %0.1f ns after the release of lane 3", now_us(), sector,
+             $realtime - released);
+    overlap_check(label, 1'b0);
+    overlap_streams(sector);
+  endtask
+
+  task automatic reset_overlap_scenario();
+    keep_records = 1'b1;
     set_lane_period(2, 2.6667);
     for (int trial = 0; trial < OVERLAP_INSIDE; trial++) overlap_inside(trial);
     set_lane_period(2, 1.3333);
     for (int trial = 0; trial < OVERLAP_AFTER; trial++) overlap_after(trial, trial == OVERLAP_AFTER - 1);
-
-    // Both lanes of the sector stream through their buffers
-    wait_lane_index(2, lane_length(2) / 2);
-    for (int lane = 2; lane < 4; lane++) begin
-      read_register(WATER0 + 12'(lane), water);
-      if (water[7:4] == 4'd0 || water[3:0] > water[7:4] || water[7:4] > 4'd8)
-        fail($sformatf("WATER%0d reads 0x%08h while lane %0d streams after the resets", lane, water, lane));
+    overlap_streams(0);
+    for (int trial = 0; trial < OVERLAP_RELEASE; trial++) begin
+      overlap_stop(trial + 1);
+      overlap_release(trial);
     end
+    wait_lane_index(2, lane_length(2));
+    wait_lane_index(3, lane_length(3));
+    overlap_result(OVERLAP_RELEASE);
     set_lane_playing(0, 1'b1);
     set_lane_playing(1, 1'b1);
   endtask
@@ -2223,6 +2363,7 @@ module pasilla_ldpc_tb;
     ready_stall        = 0;
     order_checked      = 1'b0;
     order_expected.delete();
+    keep_records       = 1'b0;
 
     // Vectors and configuration
     record_count       = '{0, 0};
