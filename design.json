@@ -68,7 +68,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 39,
+    "seconds": 40,
     "plusargs": [
       "+test=workload_aligned",
       "+test=workload_offset",

@@ -223,10 +223,12 @@ RUNS = [
          [clean(abort=sector.LANE_RESET, length=QUEUE_LENGTH) for _ in range(3)]),
         gaps=({0: HOLD_GAP}, {}), readme=True),
     # With the output held, the second sector of actuator 0 is marked after
-    # the lane reset that aborts the sector of actuator 1, so its decode ends
-    # later.
+    # the lane reset that aborts the first sector of actuator 1, so its
+    # decode ends later. The second sector of actuator 1 is aborted after
+    # that decode has ended, while its result still waits.
     Run(18, "abort_order", [(CONTROL, 0x03), (DECODE, 0x001)],
-        ([one_pass(), one_pass()], [clean(abort=sector.LANE_RESET, length=CUT_LENGTH)]),
+        ([one_pass(), one_pass()],
+         [clean(abort=sector.LANE_RESET, length=CUT_LENGTH) for _ in range(2)]),
         gaps=({0: HOLD_GAP}, {}), readme=True),
     # Lanes 2 and 3 start right after the last pair of lane and core resets,
     # so that their first mark follows the core reset by about 12 cycles.

@@ -1446,30 +1446,44 @@ module pasilla_ldpc_tb;
     ready_hold = 1'b0;
   endtask
 
-  // The output is held from the core reset beat. The sector of actuator 1
-  // starts once the first sector of actuator 0 waits at the port, and loses
-  // lane 2 200 words after its mark, before the second sector of actuator 0
-  // is marked. The output is released once BUSY shows that the decoder has
-  // run that second sector and stopped, so its result ends after the abort.
-  localparam int BUSY_POLL_CYCLES = 100;
-  localparam int BUSY_POLLS       = 100;
+  // The output is held from the core reset beat. Actuator 1 starts once
+  // the first sector of actuator 0 waits at the port, and its first sector
+  // loses lane 2 200 words after the mark, before the second sector of
+  // actuator 0 is marked. Actuator 1 then pauses until BUSY shows that the
+  // decoder has run that second sector and stopped, and its second sector
+  // loses lane 2 in the same way. That abort is queued behind a decoded
+  // result that has ended and not left, so it can only go once that result
+  // is taken.
+  localparam int  ORDER_RESET_WORDS = 200;
+  localparam int  ORDER_PAUSE_WORDS = 400;
+  localparam real ORDER_RELEASE_NS  = 200.0;
+  localparam int  BUSY_POLL_CYCLES  = 100;
+  localparam int  BUSY_POLLS        = 100;
 
   task automatic abort_order_scenario();
     logic [31:0] busy_before;
     logic [31:0] busy;
     logic [31:0] busy_next;
+    int          seen;
     order_checked = 1'b1;
     while (reset_beat_pending) @(posedge core_clk);
     ready_hold = 1'b1;
     while (!bm_valid) @(posedge core_clk);
+    seen = transfers_seen;
     $display("HOLD %0.2f us first result waits at the port", now_us());
     order_expected.push_back(record_head(0, 0)[14:10]);
 
+    // Abort ahead of the second decode
     set_lane_playing(2, 1'b1);
     set_lane_playing(3, 1'b1);
-    lane_reset_in_sector(2, 5.0, 200);
+    lane_reset_in_sector(2, 5.0, ORDER_RESET_WORDS);
     if (lane_index(0) >= lane_mark(0, 1) || lane_index(1) >= lane_mark(1, 1))
       fail("abort_order: the second sector of actuator 0 was marked before the abort on actuator 1");
+    wait_lane_index(2, lane_mark(2, 0) + ORDER_PAUSE_WORDS);
+    set_lane_playing(2, 1'b0);
+    set_lane_playing(3, 1'b0);
+    if (lane_index(2) >= lane_mark(2, 1) || lane_index(3) >= lane_mark(3, 1))
+      fail("abort_order: the second sector of actuator 1 was marked before the pause");
 
     // Decoder started and stopped after the last lane word
     wait_lane_index(0, lane_length(0));
@@ -1487,7 +1501,16 @@ module pasilla_ldpc_tb;
       fail($sformatf("abort_order: BUSY reads %0d to %0d after the last lane word, no decode that ended", busy_before,
                      busy_next));
     order_expected.push_back(record_head(0, 1)[14:10]);
-    $display("HOLD %0.2f us output released, BUSY %0d to %0d after the last lane word", now_us(), busy_before, busy);
+    $display("HOLD %0.2f us decoder stopped, BUSY %0d to %0d after the last lane word", now_us(), busy_before, busy);
+
+    // Abort behind the waiting result
+    set_lane_playing(2, 1'b1);
+    set_lane_playing(3, 1'b1);
+    lane_reset_in_sector(2, 5.0, ORDER_RESET_WORDS, 1);
+    #(ORDER_RELEASE_NS);
+    if (transfers_seen != seen)
+      fail($sformatf("abort_order: %0d results left while the output was held", transfers_seen - seen));
+    $display("HOLD %0.2f us output released", now_us());
     ready_hold = 1'b0;
   endtask
 
