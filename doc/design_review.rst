@@ -13,7 +13,8 @@ Pasilla-LDPC design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second review of the plan and the work on the
 specification added the cases D1 to D4 and S1 to S3, and the work on the
-tests added S4. Each row gives the failing case, its severity, the fix or
+tests added S4. A review of the RTL repairs after release 1.3 added P1 to
+P3. Each row gives the failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. Test names are the testbench runs (``+test=NAME``).
 
 .. list-table::
@@ -196,3 +197,35 @@ the reason for none, and the test or run that covers it. Test names are the test
        latest (two probe builds, not kept), against a miss at lane 33.
      - llr_store unit testbench (both actuators miss; status and freed
        pages checked)
+   * - P1
+     - A lane reset that starts just before a core reset's release zeroes
+       the write pointer late. The read pointer, flushing toward the old
+       write pointer, passes through zero, the write side ends its hold
+       there, and the next words are dropped as full with the overflow
+       flag set, losing a sector marked about 12 ns after the lane's
+       release.
+     - serious
+     - The hold ends on the read side's report that it stands at zero
+       with a zero write pointer, and not before seven lane cycles after
+       the last zero (c99e49a).
+     - reset_overlap (streaming pair around the release)
+   * - P2
+     - After such a late zero the write side held while the read side
+       stepped round the whole buffer, so a sector marked 10 to 14 ns
+       after the lane's release was not paired.
+     - moderate
+     - The read side zeroes its pointer whenever it sees the hold and a
+       zero write pointer (c99e49a). The lane's words are discarded up to
+       eleven lane cycles after the later release, which the interface
+       states.
+     - reset_overlap (idle pair around the release)
+   * - P3
+     - The two marks of one frame strobe reach the deskew stage a cycle
+       apart; when pairing is allowed again between them, one mark is
+       dropped and the other waits, and the actuator's slip bit is set
+       although the lanes are aligned.
+     - minor
+     - No fix. Only while results wait behind a held port, and the
+       sector at that edge is not paired, as the interface allows; the
+       slip bit is the only wrong report.
+     - none; listed in the README
