@@ -24,7 +24,7 @@ run that made them; the runs are recorded in runs/.
 ==================
 
 The block's outline is given below (runs route-3 and signoff-7 to
-signoff-9, which share it).
+signoff-10, which share it).
 
 ================  ========================================================
 Item              Value
@@ -73,8 +73,8 @@ M9       supply pins, straps 1.6 um wide at 21.6 um (VDD and VSS alternate)
 
 The top level connects to every M9 strap along its length. The block's
 own static drop, with ideal sources on its 14 M9 pin shapes of each rail,
-is 1.147% of VDD on VDD and 1.168% on VSS at 370.5 mW (sign-off run
-signoff-9, release run, cts-7 layout, typical corner, activity of the aligned
+is 1.03% of VDD on VDD and 0.95% on VSS (sign-off run
+signoff-10, layout of commit c99e49a, typical corner, activity of the aligned
 workload run, SRAM power as stated in section 10). The requirements allow
 3% per rail for block and top together, since their drops add. The top
 level must therefore hold its own drop from the bumps to the block's M9
@@ -99,30 +99,30 @@ clock mux that selects scan_clk in shift mode. Insertion delay is the
 derated late arrival at the latest register or SRAM clock pin, counted
 from the port, and skew the spread of the arrivals over the clock's
 registers and SRAM pins. The figures below are from the extracted routed
-block (run signoff-9, release run on commit 1525896, layout of commit
-495d211, ``make clock-report``), in ps.
+block (run signoff-10 on commit 2fc9d84, layout of commit c99e49a,
+``make clock-report``), in ps.
 
 =========  ========  ======  ===================  ===================
 Clock      Period    Mode    Insertion slow/fast  Skew slow/fast
 =========  ========  ======  ===================  ===================
-core_clk   833       func    372.7 / 260.8        54.1 / 48.0
-rclk0      1333      func    147.2 / 91.1         9.1 / 9.2
-rclk1      1333      func    120.2 / 79.3         7.9 / 7.9
-rclk2      1333      func    131.1 / 84.7         9.4 / 9.0
-rclk3      1333      func    152.9 / 96.4         11.7 / 7.2
-scan_clk   5000      shift   378.4 / 263.1        54.1 / 48.0
+core_clk   833       func    369.7 / 264.3        51.8 / 58.3
+rclk0      1333      func    152.6 / 95.1         7.9 / 8.7
+rclk1      1333      func    140.1 / 88.4         8.7 / 7.1
+rclk2      1333      func    148.9 / 92.3         8.6 / 6.8
+rclk3      1333      func    197.2 / 131.7        10.5 / 11.3
+scan_clk   5000      shift   375.4 / 266.5        51.8 / 58.3
 =========  ========  ======  ===================  ===================
 
 Every clock meets the requirements' 380 ps and 60 ps at both corners. Each
-SRAM clock pin has a buffer of its own, and the pins arrive from 333.8 to
-355.8 ps at the slow corner on core_clk. Every register, SRAM and clock
+SRAM clock pin has a buffer of its own, and the pins arrive from 319.8 to
+357.6 ps at the slow corner on core_clk. Every register, SRAM and clock
 gate clock pin sees its clock's own polarity (``make clock-polarity``);
 the trees are built of SLVT buffers, and since release 1.3 the five clock
 muxes are SLVT AO22x2 cells and the 621 clock gates SLVT ICG cells (ICGx1
 to ICGx5, sized for their loads), in place of the LVT and RVT cells of
-synthesis. The lane clocks' insertion fell by 6 to 10 ps with their SLVT
-muxes, so the port latencies in the hand-off models changed with them; a
-top that read release 1.2's models must read the new ones.
+synthesis. The repairs of release 1.4 changed the placement and every
+clock tree (rclk3 now reaches 197.2 ps), so the port latencies in the
+hand-off models changed; a top must read the models of release 1.4.
 The top must not balance its own core_clk registers to the block's
 insertion: the block's port budgets (section 6) count from the mean
 arrival at its port registers, and the Liberty models carry each port's
@@ -183,15 +183,15 @@ every clock mux passes scan_clk (200 MHz), and every flop shifts.
 8 Scan
 ======
 
-The block holds 74,447 scan flops on 32 chains, stitched by location in the
+The block holds 74,562 scan flops on 32 chains, stitched by location in the
 layout. Chain n runs from scan_in[n] to scan_out[n]. Chains 0 to 3 hold
-the write sides of lanes 0 to 3 (243 flops each), and chains 4 to 31 the
-core (2,624 or 2,625 flops each). The ASAP7 scan flop has only an inverted
+the write sides of lanes 0 to 3 (249 flops each), and chains 4 to 31 the
+core (2,627 or 2,628 flops each). The ASAP7 scan flop has only an inverted
 output, so a chain passes its data inverted where it holds an odd number
 of inversions; the scan shift simulation lists each chain's polarity
-(``make scan-shift``: chains 0 to 3, 13, 22 and 31 inverted). A full load
-takes 2,625 shift cycles. The shift simulation of the routed netlist passes
-all 32 chains (run signoff-9, release run on commit 1525896). No ATPG patterns are
+(``make scan-shift``: 22 of the 32 chains inverted). A full load takes
+2,628 shift cycles. The shift simulation of the routed netlist passes all
+32 chains (run signoff-10 on commit 2fc9d84). No ATPG patterns are
 delivered, and capture mode is not constrained.
 
 9 Hand-off views
@@ -235,8 +235,8 @@ drop figures are estimates too. The timing models leave out exceptions
 given with -to, so their arcs to scan_out and to the register port's
 outputs are tighter than the constraints.
 
-The item still open in signoff/pending is the cell count (177,097
-synthesized cells against the planned 85,000). The views of release 1.2
-do not carry release 1.3's clock latencies: a top reads the views that
-``make handoff`` writes from release 1.3 (run signoff-9, whose model and
-LEF checks pass).
+The item still open in signoff/pending is the cell count (177,581
+synthesized cells against the planned 85,000). The views of release 1.3
+do not carry release 1.4's placement and clock latencies: a top reads the
+views that ``make handoff`` writes from release 1.4 (the layout of run
+signoff-10, whose model and LEF checks pass).

@@ -1,16 +1,110 @@
 .. ----------------------------------------------------------------------------
 .. release_notes.rst
-.. Release notes of Pasilla-LDPC 1.3, 1.2, 1.1 and 1.0
+.. Release notes of Pasilla-LDPC 1.4, 1.3, 1.2, 1.1 and 1.0
 .. ----------------------------------------------------------------------------
 
 ============================
 Pasilla-LDPC release notes
 ============================
 
-1 Release 1.3
+1 Release 1.4
 =============
 
 1.1 Release
+-----------
+
+Release 1.4 of ``pasilla_ldpc`` is in progress and not yet tagged. It mends four faults of the
+RTL of release 1.3 that were seen at the block's ports, and one fault of
+the first mend; the RTL freeze was lifted for these repairs alone. Its
+layout is that of commit c99e49a; a clean checkout of commit 2fc9d84,
+whose flow inputs are the same, ran ``make signoff`` in run signoff-10;
+no complete sign-off run has ended on it yet (runs/signoff-10.rst). The bench now holds sixteen tests in
+twelve runs, each new test failing on the RTL of release 1.3.
+
+1.2 Changes
+-----------
+
+The changes from release 1.3 are listed below with their reason.
+
+==============================  ==================================================
+Change                          Reason, commit and run
+==============================  ==================================================
+a deskew store is readable      a store holding exactly 64 samples never issued
+with 4 to 64 samples, and a     its group, and its next word ended the sector as
+word reaching a full store in   a slip (code 5), although the stage holds 64
+a cycle that issues a group is  samples per lane (76a3c4f; test deskew_limit)
+no slip
+status-only results wait in a   a fifth abort behind a held bm_ready overwrote a
+queue of eight; no sector is    waiting result: results were lost, doubled and
+paired while more than six      reordered (9cf3f8b; test abort_queue)
+results wait or are owed
+results leave in the order      a waiting decoded result always went ahead of a
+their sectors ended, also       waiting abort that had ended first (9cf3f8b,
+behind a held port              47ce96f; test abort_order)
+both elastic buffer pointers    a lane reset and a core reset close together left
+are zeroed together, decided    the pointers apart (WATER 0xF0) and lost the next
+by the write side; its hold     sector without a report (3a88a53, c99e49a; test
+ends on the read side's report  reset_overlap)
+the core keeps the outline of   the repairs add cells, which would have grown the
+the frozen netlist              die past the limit of 138,790 um2 (18e5fda)
+a bench run may hold several    the sign-off allows twelve runs; the sixteen tests
+tests, each from its own        run in twelve (2fc9d84)
+power-up reset
+==============================  ==================================================
+
+The interface and the specification now state the reset latency at the
+ports, what CONTROL bits 0 and 1 do, how long lane resets and core
+resets discard words (also when they meet), what happens while results
+wait behind a held port, when freed pages show in FREE, and how accesses
+in the cycle of an internal update resolve.
+
+1.3 Results
+-----------
+
+The main results of run signoff-10 are listed below. The README's table
+gives every target with its run.
+
+==============================  ============================================
+Item                            Result
+==============================  ============================================
+sign-off command                no verdict yet: 17 checks passed before the
+                                first run was killed for lack of memory,
+                                23 in its rerun before this was written
+own checks of ``make signoff``  every one passes, the clock report among
+                                them
+setup, both modes               func +30.3 ps at the slow corner, shift
+                                +512.1 ps
+hold, both modes                +7.4 ps at the fast corner
+clock insertion, slow corner    core_clk 369.7 ps, scan_clk 375.4 ps
+clock skew                      51.8 ps slow, 58.3 ps fast (60 ps allowed)
+static IR drop                  1.03% VDD, 0.95% VSS (3% allowed)
+clock network power             29.59 mW of 270.27 mW of cells at TT
+Gray buses                      worst bit 252.6 ps, worst spread 123.0 ps
+hand-off views                  LEF check and model check pass
+cells                           177,581 synthesized, 214,467 placed
+bench                           16 tests in 12 runs pass
+mutants, final bench            28 of 30, 17 of 20 in control
+coverage, final bench           98.685% lines, 97.191% branches
+==============================  ============================================
+
+1.4 Open items
+--------------
+
+One row stands in signoff/pending: cell-count, 177,581 synthesized cells
+against the requirements' estimate of about 85,000. The clock insertion
+target is met on this layout (core_clk 369.7 ps, scan_clk 375.4 ps), but
+the first layout of the repairs missed it by 8.3 ps with the same flow,
+and three changes of the tree builder's options made that tree later
+(runs/cts-8.rst): the figure moves with the placement by more than
+10 ps. The sign-off's routing, DRC and mutant checks have no result on
+this layout yet. Five mutants survive the final bench (runs/signoff-10.rst,
+section 4), and the review rows P1 to P3 give the weaknesses that the
+repairs leave.
+
+2 Release 1.3
+=============
+
+2.1 Release
 -----------
 
 Release 1.3 of ``pasilla_ldpc`` is the commit that holds these notes,
@@ -30,9 +124,9 @@ since 1.0 (frozen as of commit 7bc63c2), and the testbench is locked:
 The block is signed off at the requirements' targets: the clock
 insertion target, open since release 1.0, is met. The cell count stays
 in signoff/pending as the one estimate of the requirements left open
-(section 1.4).
+(section 2.4).
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes from release 1.2 are listed below with their reason.
@@ -72,9 +166,9 @@ insertion changed with their SLVT muxes (rclk0 to rclk3 at most 152.9 ps,
 from 160.4 ps), so the hand-off models carry new port latencies
 (integration notes, section 5). The target ``make clock-path-picture`` is
 new; the contents and the other targets are those of release 1.2 (section
-2.2), 1.1 (section 3.2) and 1.0 (sections 4.2 and 4.3).
+3.2), 1.1 (section 4.2) and 1.0 (sections 5.2 and 5.3).
 
-1.3 Results
+2.3 Results
 -----------
 
 The main results of run signoff-9 are listed below, from its release run
@@ -111,7 +205,7 @@ mutants                         29 of 30, 18 of 20 in control
 coverage                        98.653% lines, 97.215% branches
 ==============================  ============================================
 
-1.4 Open items
+2.4 Open items
 --------------
 
 One row stands in signoff/pending: cell-count, 177,097 synthesized cells
@@ -124,13 +218,13 @@ the placement and ended 11 ps later (runs/cts-7.rst, section 10). The
 tree is now limited by the LLR store's hard-decision gate, one ICGx1 for
 777 registers over the west half of the die. The sign-off's DRC checks a
 sample of the die's windows (286 of 1,426); a second draw passes on the
-release layout too. The weaknesses listed for release 1.1 (section 3.4)
+release layout too. The weaknesses listed for release 1.1 (section 4.4)
 stand unchanged.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 of ``pasilla_ldpc`` is the commit that holds these notes,
@@ -146,9 +240,9 @@ lock`` passes, and no bench item failed.
 
 The block is not signed off. The sign-off command passes (SIGNOFF PASS),
 and every own check passes except the clock report, which stays open
-with the cell count (section 2.4).
+with the cell count (section 3.4).
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes from release 1.1 are listed below with their reason.
@@ -181,9 +275,9 @@ The targets ``make clock-polarity``, ``make clock-power``, ``make
 clock-cells`` and ``make cts-cell-trial`` are new, and ``make signoff``
 now runs the polarity check, the clock power table and ``make
 equiv-final`` among its own checks. The contents and the other targets
-are those of release 1.1 (section 3.2) and 1.0 (sections 4.2 and 4.3).
+are those of release 1.1 (section 4.2) and 1.0 (sections 5.2 and 5.3).
 
-2.3 Results
+3.3 Results
 -----------
 
 The main results of run signoff-8 on commit d2f1cef are listed below. The
@@ -218,7 +312,7 @@ mutants                         29 of 30, 18 of 20 in control
 coverage                        98.653% lines, 97.215% branches
 ==============================  ============================================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Two rows stand in signoff/pending, each with its figure and cause.
@@ -235,14 +329,14 @@ Two rows stand in signoff/pending, each with its figure and cause.
   of about 85,000, set by the Q delay lines of the 96 CNUs and the two
   detectors that the throughput needs.
 
-The weaknesses listed for release 1.1 (section 3.4) stand unchanged. The
+The weaknesses listed for release 1.1 (section 4.4) stand unchanged. The
 estimate for reports matches the route for the cts-5 tree but read 15 ps
 early on another tree (runs/cts-6.rst, section 4).
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 of ``pasilla_ldpc`` is the commit that holds these notes,
@@ -256,9 +350,9 @@ The RTL is unchanged since 1.0 (frozen as of commit 7bc63c2).
 
 The block is not signed off. The sign-off command passes (SIGNOFF PASS),
 and every own check passes except the clock report, which stays open with
-the cell count (section 3.4).
+the cell count (section 4.4).
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The changes from release 1.0 are listed below with their reason.
@@ -296,7 +390,7 @@ The targets ``make clock-tree-report``, ``make clock-picture``, ``make
 offset-sweep`` and ``make proof-page-columns`` are new. The contents and
 the other targets are those of release 1.0 (sections 4.2 and 4.3).
 
-3.3 Results
+4.3 Results
 -----------
 
 The main results of run signoff-7 on commit 02af1b5, and of run mut2 for
@@ -330,7 +424,7 @@ mutants (mut2)                  29 of 30, 18 of 20 in control (28 and 17
 coverage (mut2)                 98.653% lines, 97.215% branches
 ==============================  ============================================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 Two rows stand in signoff/pending, each with its figure and cause.
@@ -362,10 +456,10 @@ the power and the IR drop are estimates. The scan ports keep both delays
 and false paths in functional mode, and the GDS carries filler cells and
 no metal density fill.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of ``pasilla_ldpc`` is commit b3456f0, tagged v1.0 where the
@@ -378,9 +472,9 @@ documents.
 
 The block is not signed off. The sign-off command passes (SIGNOFF PASS),
 and every own check passes except the clock report, which stays open with
-the cell count (section 4.5).
+the cell count (section 5.5).
 
-4.2 Contents
+5.2 Contents
 ------------
 
 The release holds the items below.
@@ -407,7 +501,7 @@ The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are not
 committed. ``make handoff`` builds them from the final database into
 build/handoff/, with a manifest.
 
-4.3 Rebuilding the results
+5.3 Rebuilding the results
 --------------------------
 
 Every result is rebuilt from a clean checkout with the installed tools
@@ -428,7 +522,7 @@ Target                       Result
 ``scripts/bench.sh``         every bench run on the RTL
 ===========================  ==================================================
 
-4.4 Results
+5.4 Results
 -----------
 
 The main results of run signoff-6 on commit 6b2e12a are listed below. The
@@ -455,7 +549,7 @@ cells                           177,097 synthesized, 219,109 placed
 ==============================  ============================================
 
 
-4.5 Open items
+5.5 Open items
 --------------
 
 Two rows stand in signoff/pending, each with its figure and cause.

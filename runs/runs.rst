@@ -35,6 +35,8 @@ cts-6       d2f1cef  GDS, ECO    +29.2      0           +9.5      352 (a)   0   
 signoff-8   d2f1cef  sign-off    +34.9      0           +9.5      352 (a)   0    177,097      runs/signoff-8.rst
 cts-7       cabdba7  GDS, ECO    +46.6      0           +8.6      266 (a)   0    177,097      runs/cts-7.rst
 signoff-9   1525896  sign-off    +48.2      0           +8.3      266 (a)   0    177,097      runs/signoff-9.rst
+cts-8       18e5fda  GDS, ECO    +22.2      0           +9.1      225 (a)   0    177,768      runs/cts-8.rst
+signoff-10  2fc9d84  sign-off    +30.3      0           +7.4      318 (a)   0    177,581      runs/signoff-10.rst
 ==========  =======  ==========  =========  ==========  ========  ========  ===  ===========  ==========================
 
 The cells column is the synthesized count. From route-1 on, slacks are
@@ -90,8 +92,14 @@ sign-off's DRC on two V7 cuts at M7 strap ends, which commit 495d211
 mends on the routed database, so that all three have the same placement
 and routing and the same other figures; the run on 495d211 was killed
 for lack of memory.
+cts-8 is the layout of the first RTL repairs after release 1.3, whose
+clock trees missed the insertion target, with three attempts on the tree
+builder's options; its row gives the route check's slacks. signoff-10 is
+the release run of release 1.4, ``make signoff`` on a clean checkout of
+commit 2fc9d84, on the layout of the last repair (c99e49a), whose flow
+run met the clock target.
 runs/signoff.csv is written by the sign-off itself (``signoff run ...
---record``) and holds the figures of signoff-9.
+--record``) and holds the figures of signoff-10.
 
 The testbench's lane-clock sweep has a record of its own (Run lane_sweep:
 lane clocks swept independently), which ``make lane-sweep-report``
