@@ -19,6 +19,8 @@
 #   lane-sweep-report              lane-clock sweep bench run and its record in runs/
 #   offset-sweep                   bench run with every deskew offset at a mark, record in runs/
 #   proof-page-columns             the word map's surviving mutant against the design on every page
+#   proof-deskew-store             the fill bound of the first lane's deskew store, by induction
+#   proof-open-sectors             the bound of the LLR store's open-sector counts, by induction
 #   equiv, equiv-final             equivalence of the synthesized and the routed netlist with the RTL
 #   picture, clock-picture         pictures of the placed and the routed block, and of its clock nets
 #   clock-path-picture             the latest core_clk register and SRAM paths over the clock nets
@@ -345,6 +347,40 @@ test-proof-page-columns:
 	@cat $(BUILD)/proof/any_column.log
 	test $$(grep -c "^PROOF FAIL" $(BUILD)/proof/any_column.log) -eq 2
 	@echo "both proofs fail without the column rule, as they should"
+
+.PHONY: proof-deskew-store test-proof-deskew-store
+
+# The first lane's deskew store holds 0 to 64 samples in every state, so its
+# readable flag's upper bound never decides.
+proof-deskew-store:
+	PROOF_BUILD=$(BUILD)/proof/deskew_store scripts/prove_deskew_store.sh
+
+# Without the first lane's slip term the base case must find a store that
+# takes a word while full.
+test-proof-deskew-store:
+	@mkdir -p $(BUILD)/proof
+	PROOF_BUILD=$(BUILD)/proof/deskew_store_no_slip scripts/prove_deskew_store.sh --no-slip \
+	  > $(BUILD)/proof/deskew_store_no_slip.log 2>&1; test $$? -eq 1
+	@cat $(BUILD)/proof/deskew_store_no_slip.log
+	grep -q "model found for base case: FAIL" $(BUILD)/proof/deskew_store_no_slip/proof.log
+	@echo "the proof fails without the slip term, as it should"
+
+.PHONY: proof-open-sectors test-proof-open-sectors
+
+# Each actuator's count of open sectors stays within 0 to 7, so its top bit
+# never decides.
+proof-open-sectors:
+	PROOF_BUILD=$(BUILD)/proof/open_sectors scripts/prove_open_sectors.sh
+
+# Without the pairing's enable and room both proofs must find a
+# counterexample from the start.
+test-proof-open-sectors:
+	@mkdir -p $(BUILD)/proof
+	PROOF_BUILD=$(BUILD)/proof/open_sectors_no_room scripts/prove_open_sectors.sh --no-room \
+	  > $(BUILD)/proof/open_sectors_no_room.log 2>&1; test $$? -eq 1
+	@cat $(BUILD)/proof/open_sectors_no_room.log
+	test $$(grep -c "^PROOF FAIL .*counterexample from the start" $(BUILD)/proof/open_sectors_no_room.log) -eq 2
+	@echo "both proofs fail without the room for pairing, as they should"
 
 .PHONY: xprop test-xprop
 

@@ -46,6 +46,10 @@ function_steps() {
     step offset-sweep make test-offset-sweep
     step proof-page-columns make proof-page-columns
     step proof-page-columns-fails make test-proof-page-columns
+    step proof-deskew-store make proof-deskew-store
+    step proof-deskew-store-fails make test-proof-deskew-store
+    step proof-open-sectors make proof-open-sectors
+    step proof-open-sectors-fails make test-proof-open-sectors
 }
 
 # ============================================================================
@@ -109,7 +113,7 @@ order=(tools signoff-function model)
 for unit in tests/unit/*/run.sh; do
     order+=("unit-$(basename "$(dirname "$unit")")")
 done
-order+=(lane-sweep-fails offset-sweep proof-page-columns proof-page-columns-fails synth place early floorplan-check floorplan-check-fails xprop xprop-fails final
+order+=(lane-sweep-fails offset-sweep proof-page-columns proof-page-columns-fails proof-deskew-store proof-deskew-store-fails proof-open-sectors proof-open-sectors-fails synth place early floorplan-check floorplan-check-fails xprop xprop-fails final
         route-drc route-slack route-check-fails handoff handoff-fails clock-report clock-report-fails
         clock-polarity clock-polarity-fails
         gray-report gray-report-fails gray-record-fails equivalence floorplan-check-routed)
