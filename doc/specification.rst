@@ -604,6 +604,27 @@ the hard-decision path store and pass pages unchanged, and no proof covers
 them. Without the column rule both proofs find a counterexample
 (``make test-proof-page-columns``).
 
+The first lane's deskew store never skips, so it holds 0 to 64 samples and
+the upper bound in its readable flag never decides. A proof by induction on
+deskew_combine with every input free (``make proof-deskew-store``, in CI)
+shows this bound, with the read pointer on a word boundary, at most one
+word held outside a sector while the store is unmarked, and no mark while
+the sector issues. Without the first lane's slip term the proof finds a
+store that takes a word while full (``make test-proof-deskew-store``).
+
+Each actuator's count of open sectors stays within 0 to 7, so its top bit
+never decides. Two proofs (``make proof-open-sectors``, in CI) show this.
+The first, on deskew_combine with every input free, shows that a pairing
+is reported only after a cycle with the enable high and never in the two
+cycles after another. The second, on the LLR store with the outputs of
+every submodule but the status queue free, shows that under those pairings the status
+queue and both counts together hold at most 8 entries and each count at
+most 7. It assumes that a collector never ends more sectors than are open. The
+store's assertion a_sector_open checks that in every bench run, but only
+in the weaker form of a nonzero count, and no proof covers the
+collectors. Without the enable and the wait for the end of a pair both
+proofs find a counterexample (``make test-proof-open-sectors``).
+
 The lane sweep applies only offsets 0 and 31 at a sector's mark. A run of
 its own, offset_sweep, streams 16 sectors on each actuator under the same
 lane-clock profile, and every offset from 0 to 31 stands in COMBINE at the
