@@ -162,7 +162,8 @@ Survivors 22, 95 and 98 are those of releases 1.1 to 1.3, answered by a
 proof and unit testbenches (runs/mutants-1.rst). Survivor 10 is the top
 bit of a count that reaches 8 only with eight sectors of one actuator
 paired and not ended. Survivor 101, the upper bound of the deskew
-store's available samples, has no test yet.
+store's available samples, has no test yet. Both are answered by proofs
+in run mutants-2 (runs/mutants-2.rst).
 
 ``make handoff`` and ``make gray-record`` ran in the working build of
 commit aea43c6, whose layout is this run's (same final DEF md5
