@@ -24,7 +24,7 @@ run that made them; the runs are recorded in runs/.
 ==================
 
 The block's outline is given below (runs route-3 and signoff-7 to
-signoff-10, which share it).
+signoff-11, which share it).
 
 ================  ========================================================
 Item              Value
@@ -74,7 +74,7 @@ M9       supply pins, straps 1.6 um wide at 21.6 um (VDD and VSS alternate)
 The top level connects to every M9 strap along its length. The block's
 own static drop, with ideal sources on its 14 M9 pin shapes of each rail,
 is 1.03% of VDD on VDD and 0.95% on VSS (sign-off run
-signoff-10, layout of commit c99e49a, typical corner, activity of the aligned
+signoff-11, layout of commit c99e49a, typical corner, activity of the aligned
 workload run, SRAM power as stated in section 10). The requirements allow
 3% per rail for block and top together, since their drops add. The top
 level must therefore hold its own drop from the bumps to the block's M9
@@ -99,7 +99,7 @@ clock mux that selects scan_clk in shift mode. Insertion delay is the
 derated late arrival at the latest register or SRAM clock pin, counted
 from the port, and skew the spread of the arrivals over the clock's
 registers and SRAM pins. The figures below are from the extracted routed
-block (run signoff-10 on commit 2fc9d84, layout of commit c99e49a,
+block (run signoff-11 on commit 64137f7, layout of commit c99e49a,
 ``make clock-report``), in ps.
 
 =========  ========  ======  ===================  ===================
@@ -191,7 +191,7 @@ output, so a chain passes its data inverted where it holds an odd number
 of inversions; the scan shift simulation lists each chain's polarity
 (``make scan-shift``: 22 of the 32 chains inverted). A full load takes
 2,628 shift cycles. The shift simulation of the routed netlist passes all
-32 chains (run signoff-10 on commit 2fc9d84). No ATPG patterns are
+32 chains (run signoff-11 on commit 64137f7). No ATPG patterns are
 delivered, and capture mode is not constrained.
 
 9 Hand-off views
@@ -239,4 +239,4 @@ The item still open in signoff/pending is the cell count (177,581
 synthesized cells against the planned 85,000). The views of release 1.3
 do not carry release 1.4's placement and clock latencies: a top reads the
 views that ``make handoff`` writes from release 1.4 (the layout of run
-signoff-10, whose model and LEF checks pass).
+signoff-11, whose model and LEF checks pass).

@@ -13,13 +13,18 @@ Pasilla-LDPC release notes
 1.1 Release
 -----------
 
-Release 1.4 of ``pasilla_ldpc`` is in progress and not yet tagged. It mends four faults of the
+Release 1.4 of ``pasilla_ldpc`` is the commit that holds these notes,
+tagged v1.4 where the repository keeps tags. It mends four faults of the
 RTL of release 1.3 that were seen at the block's ports, and one fault of
 the first mend; the RTL freeze was lifted for these repairs alone. Its
-layout is that of commit c99e49a; a clean checkout of commit 2fc9d84,
-whose flow inputs are the same, ran ``make signoff`` in run signoff-10;
-no complete sign-off run has ended on it yet (runs/signoff-10.rst). The bench now holds sixteen tests in
-twelve runs, each new test failing on the RTL of release 1.3.
+layout is that of commit c99e49a. A clean checkout of commit 64137f7,
+whose flow inputs are the same, ran ``make signoff``, ``make handoff`` and
+``make gray-record`` in run signoff-11 (its release run): SIGNOFF PASS
+with 28 checks, and every own check and hand-off check passed
+(runs/signoff-11.rst). The commits after it add proofs, CI steps and
+records, and change no input of the flow or the sign-off. The bench now
+holds sixteen tests in twelve runs, each new test failing on the RTL of
+release 1.3.
 
 1.2 Changes
 -----------
@@ -50,6 +55,9 @@ the frozen netlist              die past the limit of 138,790 um2 (18e5fda)
 a bench run may hold several    the sign-off allows twelve runs; the sixteen tests
 tests, each from its own        run in twelve (2fc9d84)
 power-up reset
+proofs of the first lane's      the two mutants that the repairs add and that no
+deskew store bound and of the   bench run can catch are shown equal (6be3835,
+open-sector counts              run mutants-2)
 ==============================  ==================================================
 
 The interface and the specification now state the reset latency at the
@@ -61,15 +69,13 @@ in the cycle of an internal update resolve.
 1.3 Results
 -----------
 
-The main results of run signoff-10 are listed below. The README's table
+The main results of run signoff-11 are listed below. The README's table
 gives every target with its run.
 
 ==============================  ============================================
 Item                            Result
 ==============================  ============================================
-sign-off command                no verdict yet: 17 checks passed before the
-                                first run was killed for lack of memory,
-                                23 in its rerun before this was written
+sign-off command                SIGNOFF PASS, 28 checks passed
 own checks of ``make signoff``  every one passes, the clock report among
                                 them
 setup, both modes               func +30.3 ps at the slow corner, shift
@@ -78,13 +84,17 @@ hold, both modes                +7.4 ps at the fast corner
 clock insertion, slow corner    core_clk 369.7 ps, scan_clk 375.4 ps
 clock skew                      51.8 ps slow, 58.3 ps fast (60 ps allowed)
 static IR drop                  1.03% VDD, 0.95% VSS (3% allowed)
+power                           369.3 mW at TT, 0.3% under release 1.3
 clock network power             29.59 mW of 270.27 mW of cells at TT
+DRC                             0 violations in 286 of 1,426 windows
 Gray buses                      worst bit 252.6 ps, worst spread 123.0 ps
 hand-off views                  LEF check and model check pass
 cells                           177,581 synthesized, 214,467 placed
 bench                           16 tests in 12 runs pass
-mutants, final bench            28 of 30, 17 of 20 in control
-coverage, final bench           98.685% lines, 97.191% branches
+mutants                         28 of 30, 17 of 20 in control; the five
+                                survivors answered by proofs and unit
+                                testbenches
+coverage                        98.685% lines, 97.191% branches
 ==============================  ============================================
 
 1.4 Open items
@@ -96,10 +106,12 @@ target is met on this layout (core_clk 369.7 ps, scan_clk 375.4 ps), but
 the first layout of the repairs missed it by 8.3 ps with the same flow,
 and three changes of the tree builder's options made that tree later
 (runs/cts-8.rst): the figure moves with the placement by more than
-10 ps. The sign-off's routing, DRC and mutant checks have no result on
-this layout yet. Five mutants survive the final bench (runs/signoff-10.rst,
-section 4), and the review rows P1 to P3 give the weaknesses that the
-repairs leave.
+10 ps. The proof for the open-sector count assumes that a collector never
+ends more sectors than are open, which no proof covers
+(runs/mutants-2.rst). The bench takes 44 s of CPU, over the sign-off's
+guidance of 40 s. The review rows P1 to P3 give the weaknesses that the
+repairs leave; P3 (a false slip bit when pairing resumes between the two
+marks of one frame strobe) is not mended.
 
 2 Release 1.3
 =============

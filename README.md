@@ -20,75 +20,70 @@ release in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
-The block is routed at full size, streamed to GDS and handed off as the
-views of `make handoff`. The RTL was frozen as of commit 7bc63c2; after
-release 1.3 the freeze was lifted for four repairs of faults seen at the
-ports (a deskew store holding exactly 64 samples, status-only results
-behind a held port and their order, elastic buffer pointers after close
-resets) and one repair of the last of them (commit c99e49a). The core
-keeps the outline of the frozen netlist, a 2:3 outline with the west edge
-long, 304.884 x 455.220 um (0.1388 mm2); the repaired netlist fills
-58.00% of it at the start. The block is flat, so no timing across a
-hierarchy is needed.
+The block is routed at full size, streamed to GDS, signed off and handed
+off as the views of `make handoff`. The RTL was frozen as of commit
+7bc63c2; after release 1.3 the freeze was lifted for four repairs of
+faults seen at the ports (a deskew store holding exactly 64 samples,
+status-only results behind a held port and their order, elastic buffer
+pointers after close resets) and one repair of the last of them (commit
+c99e49a). The core keeps the outline of the frozen netlist, a 2:3 outline
+with the west edge long, 304.884 x 455.220 um (0.1388 mm2); the repaired
+netlist fills 58.00% of it at the start. The block is flat, so no timing
+across a hierarchy is needed.
 
-The repaired block is not signed off yet by the requirements' definition,
-which asks for one complete run with SIGNOFF PASS. A clean checkout of
-commit 2fc9d84 ran `make signoff` (run signoff-10): it rebuilt the layout
-of the last repair byte for byte, and the sign-off passed its first 17
-checks (lock to gatesim, among them bench, equiv, rtl, crossings, LVS,
-slack in both modes at all corners and electrical) before the kernel
-killed it for lack of memory, since a run of the function checks on a
-later commit had been started beside it. The sign-off command then ran
-again, whole, on the same build; when this was written it had passed 23
-checks (those 17 and power, clocks, IR drop, sdc, constrained and
-exceptions, besides macros) and was still running the routing, DRC and
-mutant checks, which therefore have no result on this layout. Every own check of
-`make signoff` passed on that build, the clock report among them:
-core_clk ends at 369.7 ps and scan_clk at 375.4 ps at the slow corner
-(380 ps allowed), with 51.8 ps of skew (58.3 ps at the fast corner). The
-first layout of the repairs had missed the clock target with the same
-flow (382.6 ps); three attempts on the tree builder's options made it
-later, and the layout of c99e49a met it with the placement of a slightly
-different netlist (runs/cts-8.rst). The one row in signoff/pending is the
-cell count (177,581 synthesized cells against about 85,000). Each figure
-below names the commit and run that gave it; runs are recorded in
+The repaired block is signed off by the requirements' definition. A clean
+checkout of commit 64137f7 ran `make signoff` (run signoff-11): the flow
+rebuilt the layout of commit c99e49a byte for byte, the sign-off printed
+SIGNOFF PASS with 28 checks passed and none failed, and every own check
+of `make signoff` passed, the clock report among them: core_clk ends at
+369.7 ps and scan_clk at 375.4 ps at the slow corner (380 ps allowed),
+with 51.8 ps of skew (58.3 ps at the fast corner). `make handoff` and
+`make gray-record` ran in the same clone. The first layout of the repairs
+had missed the clock target with the same flow (382.6 ps); three attempts
+on the tree builder's options made it later, and the layout of c99e49a
+met it with the placement of a slightly different netlist
+(runs/cts-8.rst). The commits after 64137f7 add the proofs for the two
+mutants of the repairs that survive the bench (runs/mutants-2.rst), their
+CI steps and the records; none of them changes an input of the flow or
+of the sign-off. The one row in signoff/pending is the cell count
+(177,581 synthesized cells against about 85,000). Each figure below names
+the commit and run that gave it; runs are recorded in
 [runs/](runs/runs.rst).
 
 | Target | Goal | Result | Commit, run |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | not yet: the first run was killed for lack of memory after 17 checks passed; its whole rerun had passed 23 checks and was still running routing, DRC and mutants; every own check of `make signoff` passes (open) | 2fc9d84, signoff-10 |
-| Sign-off of release 1.3 | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (cts-7 layout, RTL before the repairs) | 1525896, signoff-9 |
-| Testbench | every run passes | 16 tests in 12 runs pass (20 of 20 bench items); the four tests of the repairs fail on the RTL of release 1.3; the two later reset trials and the second abort of abort_order pass on a87feee | 2fc9d84, signoff-10; a87feee, function checks of its own (runs/signoff-10.rst) |
-| Sector throughput | at most 7,372 cycles | 6,939 aligned, 7,157 half-offset | 2fc9d84, signoff-10 |
-| Locator rounds under full load | admitted from free pages, no data lost, other sectors within 7,372 cycles | round 1 admitted for 3 iterations and refused at the 4th (16 free pages, 18 needed), status budget (0x8532); no overrun; other sectors 7,181 cycles at most | 9d16acb, `scripts/bench.sh` (full_load_locator); passes in the bench check of signoff-10 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none failed; every own check of `make signoff` passes | 64137f7, signoff-11 |
+| Testbench | every run passes | 16 tests in 12 runs pass (20 of 20 bench items); the four tests of the repairs fail on the RTL of release 1.3, and the two later reset trials on the RTL before c99e49a | 64137f7, signoff-11 |
+| Sector throughput | at most 7,372 cycles | 6,939 aligned, 7,157 half-offset | 64137f7, signoff-11 |
+| Locator rounds under full load | admitted from free pages, no data lost, other sectors within 7,372 cycles | round 1 admitted for 3 iterations and refused at the 4th (16 free pages, 18 needed), status budget (0x8532); no overrun; other sectors 7,181 cycles at most | 9d16acb, `scripts/bench.sh` (full_load_locator); passes in the bench check of signoff-11 |
 | Lane-clock sweep | 375 to 750 MHz, offsets 0 to 31, fills within 50,000 cycles, no overflow | every lane 374.95 to 750.19 MHz; fills 0 to 1 (WATER), writer side 3; overflow 0; 4 sectors equal to the model; every offset 0 to 31 applied at a mark in the offset run, 32 sectors equal to the model | 6b2e12a, signoff-6 (`make lane-sweep-report`, runs/lane_sweep.rst); da07a15, `make offset-sweep` (runs/offset_sweep.rst) |
-| Mutants | 85% of all, 70% in control | 28 of 30 and 17 of 20 on the final bench; survivors listed below | a87feee, function checks of its own |
-| Coverage | 90% of lines and branches | 98.685% lines, 97.191% branches | a87feee, function checks of its own |
-| Cell count | about 85,000 planned | 177,581 synthesized cells, 74,572 flops (open); planned size corrected to about 177,000 | c99e49a RTL, 2fc9d84, signoff-10 |
+| Mutants | 85% of all, 70% in control | 28 of 30 (93.3%) and 17 of 20 (85.0%); of the five survivors, three are shown equal by proofs and two caught by unit testbenches | 64137f7, signoff-11; 6be3835, mutants-2 |
+| Coverage | 90% of lines and branches | 98.685% lines, 97.191% branches | 64137f7, signoff-11 |
+| Cell count | about 85,000 planned | 177,581 synthesized cells with the 26 macros (177,555 without, the sign-off's count), 74,572 flops (open); planned size corrected to about 177,000 | c99e49a RTL, 64137f7, signoff-11 |
 | CNU count | 32 to 128, throughput met | 96 | all |
 | Setup after placement, slow corner | -42 ps or better (5% of 833 ps) | -34.1 ps, TNS -660.5 ps | 51166f3, place-2 |
-| Starting utilization | 58% | 58.00% of the frozen outline | 2fc9d84, signoff-10 |
-| Outline | 2:3, west edge long, die at most 138,790 um2 | core 300.564 x 450.900 um, die 304.884 x 455.220 um (138,789 um2), the outline of the frozen netlist | 2fc9d84, signoff-10 |
-| Router violations | none | 0 in route, clock repair and ECO; the sign-off's routing check has no result yet | 2fc9d84, signoff-10 |
-| Setup, routed, extracted | positive in both modes | func +30.3 ps slow, +140.4 ps fast; shift +512.1 ps slow | 2fc9d84, signoff-10 |
-| Hold, routed, extracted | positive in both modes | func and shift +7.4 ps fast, +24.2 ps slow | 2fc9d84, signoff-10 |
-| Clock insertion delay | 380 ps or less | core_clk 369.7 ps slow, 264.3 ps fast; scan_clk 375.4 ps slow, 266.5 ps fast; rclk at most 197.2 ps; SRAM clock pins 319.8 to 357.6 ps slow | 2fc9d84, signoff-10 (`make signoff`); attempts in route-3, cts-4 to cts-8 |
-| Clock skew | 60 ps or less | core_clk and scan_clk 51.8 ps slow, 58.3 ps fast; rclk at most 11.3 ps | 2fc9d84, signoff-10 (`make signoff`) |
-| Clock polarity | every clock pin at its clock's polarity | 150,438 register, SRAM and clock gate clock pins, none inverted | 2fc9d84, signoff-10 (`make clock-polarity`) |
-| Clock power | reported, against the tree before | clock network 29.59 mW of 270.27 mW of cells at TT (10.9%), 0.48 mW under release 1.3; 3,509 SLVT buffers, 621 SLVT clock gates, 5 SLVT muxes, 554.1 um2 | 2fc9d84, signoff-10 (`make clock-power`) |
+| Starting utilization | 58% | 58.00% of the frozen outline | 64137f7, signoff-11 |
+| Outline | 2:3, west edge long, die at most 138,790 um2 | core 300.564 x 450.900 um, die 304.884 x 455.220 um (138,789 um2), the outline of the frozen netlist | 64137f7, signoff-11 |
+| Router violations | none | 0 in route, clock repair and ECO; the sign-off's routing check finds 0 opens of 218,791 nets, 0 shorts, 0 violations | 64137f7, signoff-11 |
+| Setup, routed, extracted | positive in both modes | func +30.3 ps slow, +140.4 ps fast; shift +512.1 ps slow | 64137f7, signoff-11 |
+| Hold, routed, extracted | positive in both modes | func and shift +7.4 ps fast, +24.2 ps slow | 64137f7, signoff-11 |
+| Clock insertion delay | 380 ps or less | core_clk 369.7 ps slow, 264.3 ps fast; scan_clk 375.4 ps slow, 266.5 ps fast; rclk at most 197.2 ps; SRAM clock pins 319.8 to 357.6 ps slow | 64137f7, signoff-11 (`make signoff`); attempts in route-3, cts-4 to cts-8 |
+| Clock skew | 60 ps or less | core_clk and scan_clk 51.8 ps slow, 58.3 ps fast; rclk at most 11.3 ps | 64137f7, signoff-11 (`make signoff`) |
+| Clock polarity | every clock pin at its clock's polarity | 150,438 register, SRAM and clock gate clock pins, none inverted | 64137f7, signoff-11 (`make clock-polarity`) |
+| Clock power | reported, against the tree before | clock network 29.59 mW of 270.27 mW of cells at TT (10.9%), 0.48 mW under release 1.3; 3,509 SLVT buffers, 621 SLVT clock gates, 5 SLVT muxes, 554.1 um2 | 64137f7, signoff-11 (`make clock-power`) |
 | Estimate against the route | within about 5 ps at the clock tree stage | core_clk 1.9 ps, scan_clk 6.0 ps on the cts-5 tree; 15 ps on another tree | runs/cts-6.rst |
-| Gray buses | spread 200 ps, arrival 600 ps, both corners | worst spread 123.0 ps, worst bit 252.6 ps (both lane 0 read), slow corner; record in runs/gray_report.rst | 2fc9d84, signoff-10 (`make gray-report`); a87feee working build (`make gray-record`) |
-| SLVT share | 35% or less | 1.92% (4,123 of 214,467 cells) | 2fc9d84, signoff-10 (`make signoff`) |
-| Reserved M7 tracks | empty | empty (93,182 M7 shapes, none on a reserved track); the hand-off LEF leaves all 1,588 open | 2fc9d84, signoff-10 (`make signoff`); `make handoff` on the same layout |
-| Floorplan and scan targets | all checks pass | 18 of 18 on the routed DEF; 32 chains | 2fc9d84, signoff-10 |
-| Static IR drop | 3% per rail | 1.03% VDD, 0.95% VSS | 2fc9d84, signoff-10 (rerun of the sign-off command) |
-| Power | reported, at most 1% over release 1.3 | power check passes; cells 270.27 mW at TT against 271.48 mW in release 1.3 (the total with the SRAMs was not recorded, since the run had not ended) | 2fc9d84, signoff-10 (rerun of the sign-off command, `make clock-power`) |
-| DRC and LVS | no error beyond a stock block's | DRC no result yet on this layout (open); LVS passes | 2fc9d84, signoff-10 |
-| Scan shift through every chain | every chain shifts | 32 of 32 on the routed netlist, 74,562 scan flops, 2,928 shift cycles | 2fc9d84, signoff-10 |
-| Four-state reset check | no control output unknown | passes on RTL and synthesized netlist | 2fc9d84, signoff-10 |
-| Equivalence with the RTL | proved | routed netlist equivalent; the sign-off's equiv and rtl pass | 2fc9d84, signoff-10 (`make equiv-final` and the sign-off) |
-| Hand-off views | every view from the final database, checked | GDS, LEF, netlist, SPEF and functional Liberty at both corners (one session a corner), SDC of both modes; LEF check (406 pins, 1,588 reserved tracks open) and model check (688 arcs, 840 clock-to-output tables shorter at fast) pass; models are estimates, SRAMs typical only | working build of aea43c6, the same layout as signoff-10 (`make handoff`) |
-| CI time | about 30 minutes | 25.8 minutes on a clean clone with a bare environment, beside a sign-off run: 38 steps passed, none failed, none open | aea43c6, local trial of `.ci/run` |
+| Gray buses | spread 200 ps, arrival 600 ps, both corners | worst spread 123.0 ps, worst bit 252.6 ps (both lane 0 read), slow corner; record in runs/gray_report.rst | 64137f7, signoff-11 (`make gray-report`, `make gray-record`) |
+| SLVT share | 35% or less | 1.92% (4,123 of 214,467 cells) | 64137f7, signoff-11 (`make signoff`) |
+| Reserved M7 tracks | empty | empty (93,182 M7 shapes, none on a reserved track); the hand-off LEF leaves all 1,588 open | 64137f7, signoff-11 (`make signoff`, `make handoff`) |
+| Floorplan and scan targets | all checks pass | 18 of 18 on the routed DEF; 32 chains | 64137f7, signoff-11 |
+| Static IR drop | 3% per rail | 1.03% VDD, 0.95% VSS | 64137f7, signoff-11 |
+| Power | reported, at most 1% over release 1.3 | 369.3 mW at TT on the aligned workload, 0.3% under release 1.3 (370.5 mW) | 64137f7, signoff-11 |
+| DRC and LVS | no error beyond a stock block's | DRC 0 violations on 258 rules in 286 of the die's 1,426 windows; LVS passes | 64137f7, signoff-11 |
+| Scan shift through every chain | every chain shifts | 32 of 32 on the routed netlist, 74,562 scan flops | 64137f7, signoff-11 |
+| Four-state reset check | no control output unknown | passes on RTL and synthesized netlist | 64137f7, signoff-11 |
+| Equivalence with the RTL | proved | routed netlist equivalent; the sign-off's equiv and rtl pass | 64137f7, signoff-11 (`make equiv-final` and the sign-off) |
+| Hand-off views | every view from the final database, checked | GDS, LEF, netlist, SPEF and functional Liberty at both corners (one session a corner), SDC of both modes; LEF check (406 pins, 1,588 reserved tracks open) and model check (688 arcs, 840 clock-to-output tables shorter at fast) pass; models are estimates, SRAMs typical only | 64137f7, signoff-11 (`make handoff`) |
+| CI time | about 30 minutes | 23.4 minutes on a clean clone with a bare environment, alone: 42 steps passed, none failed, none open | 435b05b, local trial of `.ci/run` |
 
 Closed: the specification, interface, review, integration and release
 documents; the reference model with the code design and vectors; the full
@@ -96,36 +91,34 @@ RTL with 96 CNUs and all 26 macros, with the repairs after release 1.3;
 the testbench, whose sixteen tests run in the twelve runs that the
 sign-off allows, with the full-load locator run, the 50,000-cycle
 lane-clock sweep and a test for each repair that fails on the RTL of
-release 1.3, and its mutant and coverage bars; constraints by mode;
-synthesis, placement, the clock trees with a repair of the routed tree,
-routing without violations, the hold ECO and the GDS at full size; setup
-and hold in both modes at all corners; the power grid and its drop; DRC
-and LVS; the Gray bus, route, floorplan, SLVT, clock report, clock
-polarity, scan shift and four-state checks; the equivalence proofs;
-complete sign-off runs that passed on the layouts of releases 1.1, 1.2
-and 1.3; the hand-off views with their manifest, the Gray bus record and
-the lane-clock sweep record; the offset run (runs/offset_sweep.rst); the
-records of the clock trees up to cts-8 and of the sign-off runs up to
-signoff-10.
+release 1.3, and its mutant and coverage bars; the proofs and unit tests
+that answer the surviving mutants; constraints by mode; synthesis,
+placement, the clock trees with a repair of the routed tree, routing
+without violations, the hold ECO and the GDS at full size; setup and hold
+in both modes at all corners; the power grid and its drop; DRC and LVS;
+the Gray bus, route, floorplan, SLVT, clock report, clock polarity, scan
+shift and four-state checks; the equivalence proofs; complete sign-off
+runs that passed on the layouts of releases 1.1 to 1.4; the hand-off
+views with their manifest, the Gray bus record and the lane-clock sweep
+record; the offset run (runs/offset_sweep.rst); the records of the clock
+trees up to cts-8 and of the sign-off runs up to signoff-11.
 
-Open: one complete `make signoff` run of the repaired layout with SIGNOFF
-PASS; the sign-off's routing, DRC and mutant checks have no result on it
-yet (runs/signoff-10.rst).
-The cell count is about twice the requirements' estimate, set by the Q
-delay lines and the detectors that the throughput needs; that row stands
-in signoff/pending with its figures. The clock insertion figures move
-with the placement by more than 10 ps (382.6 and 369.7 ps for core_clk on
-two netlists that differ by 24 registers, runs/cts-8.rst), and the fast
-corner's skew (58.3 ps) has the least margin. The sign-off's DRC checks
-a sample of the die's 1,426 windows; the other windows were not checked.
-The rtl check proves all but 48 compare points (the deskew sample data),
-which rest on its random runs. Five mutants survive the bench on the
-final testbench: the word map's (shown equal on every page the pool
-issues), the decoder's accept and the collector's drop flag (each caught
-only by a unit testbench, runs/mutants-1.rst), the top bit of the count
-of paired sectors not yet ended (reached only with eight sectors of one
-actuator open), and the deskew store's upper bound of 64 available
-samples, not yet answered by a test. Known weaknesses: while results wait behind a held
+Open: the cell count is about twice the requirements' estimate, set by
+the Q delay lines and the detectors that the throughput needs; that row
+stands in signoff/pending with its figures. The clock insertion figures
+move with the placement by more than 10 ps (382.6 and 369.7 ps for
+core_clk on two netlists that differ by 24 registers, runs/cts-8.rst),
+and the fast corner's skew (58.3 ps) has the least margin. The
+sign-off's DRC checks a sample of the die's 1,426 windows; the other
+windows were not checked. The rtl check proves all but 48 compare points
+(the deskew sample data), which rest on its random runs. Five mutants
+survive the bench: the word map's, the top bit of the open-sector count
+and the first lane's deskew store bound (each shown equal by a proof),
+and the decoder's accept and the collector's drop flag (each caught only
+by a unit testbench); the open-count proof assumes that a collector never
+ends more sectors than are open, which no proof covers
+(runs/mutants-2.rst). The bench takes 44 s of CPU, over the sign-off's
+guidance of 40 s. Known weaknesses: while results wait behind a held
 port, the two marks of one frame strobe can straddle the moment pairing
 is allowed again, so one is dropped and the actuator's slip bit is set
 (review table, row P3); the later reset trials mark their sectors within
@@ -167,8 +160,8 @@ The test command is
     make ci
 
 It runs the sign-off's lock, design, bench, mutants and coverage checks,
-the model's own tests, the unit tests, the offset run and the page-column
-proofs, the flow at full size through GDS, `signoff run --early` on the
+the model's own tests, the unit tests, the offset run and the proofs for
+the surviving mutants, the flow at full size through GDS, `signoff run --early` on the
 placed DEF, the floorplan and scan check on the placed and the routed DEF, the four-state reset check, the
 route, Gray, clock and clock polarity checks on the routed layout, the hand-off views and
 their checks, each own check on a bad input, and the equivalence of the
@@ -178,11 +171,9 @@ sign-off and the own checks, with the scan shift simulation, outside CI.
 The main targets are listed at the top of the Makefile. The function
 checks run beside the flow, the early sign-off beside the clock tree and
 routing, and the routed checks in two groups, with pinned thread counts.
-On a clean clone of commit aea43c6, run with a bare environment (only
-PATH, without a Python of the user's own, and an empty HOME) while a
-sign-off ran beside it, the CI steps took 25.8 minutes: 38 passed, none
-failed, none open. Commit a87feee after it adds to one bench test and
-passed the sign-off's lock, design, bench, coverage and mutant checks in
-a run of its own; the commits after it change documents and records. On
+On a clean clone of commit 435b05b, run with a bare environment (only
+PATH, without a Python of the user's own, and an empty HOME) with nothing
+beside it, the CI steps took 23.4 minutes: 42 passed, none failed, none
+open. The commits after it change records and documents only. On
 a system whose Python refuses pip, .ci/run takes pytest and NumPy from
 the system's package manager.
