@@ -98,13 +98,15 @@ module deskew_combine (
   logic        started_now;
   logic        lane_reset_event;
   logic        slip_event;
+  logic        slip_kill;
   logic        issue_open;
   logic        kill;
   logic        first_missing;
   logic        issue;
   logic        last_issue;
   logic        collecting;
-  logic        discard_all;
+  logic        held_off;
+  logic        drop;
   logic        ref_write;
   logic        sec_write;
   logic        pair_now;
@@ -122,7 +124,15 @@ module deskew_combine (
   assign issue_open = issuing & ref_readable & sec_readable & advance & ~lane_reset_event;
   assign slip_event = ((ref_word_valid & ref_full & (issuing | ref_marked))
                     | (sec_word_valid & sec_full & (issuing | sec_marked))) & ~issue_open;
-  assign kill = lane_reset_event | slip_event;
+  assign slip_kill  = slip_event & ~held_off;
+  assign kill       = lane_reset_event | slip_kill;
+
+  // The enable is applied when a sector can pair, so a sector whose marks
+  // straddle a change of the enable is paired or dropped whole. While the
+  // enable is low outside a sector, a pair of marks or a store that fills is
+  // dropped without a slip.
+  assign held_off = ~issuing & ~enable;
+  assign drop     = held_off & ~lane_reset_event & ((ref_marked & sec_marked & ~paired) | slip_event);
 
   // A sector paired but not yet started at the detector still needs a first
   // group, so that every paired sector is seen and then aborted downstream.
@@ -133,15 +143,12 @@ module deskew_combine (
   assign last_issue = issue & (group_count == LAST_GROUP);
 
   // Outside a sector, words are dropped until a marked one arrives
-  assign collecting  = issuing & ~last_issue;
-  assign discard_all = ~issuing & ~enable;
-  assign ref_write = ref_word_valid & ~kill
-                   & (collecting | (enable & (ref_marked | ref_word_sync)));
-  assign sec_write = sec_word_valid & ~kill
-                   & (collecting | (enable & (sec_marked | sec_word_sync)));
+  assign collecting = issuing & ~last_issue;
+  assign ref_write  = ref_word_valid & ~kill & ~drop & (collecting | ref_marked | ref_word_sync);
+  assign sec_write  = sec_word_valid & ~kill & ~drop & (collecting | sec_marked | sec_word_sync);
 
   assign pair_now = ref_marked & sec_marked & ~paired & enable & ~kill;
-  assign flush    = kill | last_issue | discard_all;
+  assign flush    = kill | last_issue | drop;
 
   // ==========================================================================
   // Lane stores
@@ -184,7 +191,7 @@ module deskew_combine (
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (rst || kill || discard_all || pair_now) begin
+    if (rst || kill || drop || pair_now) begin
       ref_marked <= 1'b0;
       sec_marked <= 1'b0;
     end else begin
@@ -328,7 +335,7 @@ module deskew_combine (
       sector_paired <= 1'b0;
     end else begin
       sector_abort  <= (kill & ~dummy_pending & started_now) | (dummy_pending & transfer);
-      slip          <= slip_event;
+      slip          <= slip_kill;
       sector_paired <= pair_now;
     end
   end
