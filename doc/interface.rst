@@ -121,8 +121,10 @@ While bm_ready is low, up to eight status-only results wait in the block.
 No new sector is paired while the waiting status-only results and the
 paired sectors that have not yet ended number more than six. The lane
 words of such a sector are discarded as for a disabled actuator, and it
-gets no result and no sector number. So every paired sector gets exactly
-one result, however long bm_ready stays low.
+gets no result and no sector number. A sector whose marks straddle a
+change of this limit is paired or dropped whole, and sets no slip bit. So
+every paired sector gets exactly one result, however long bm_ready stays
+low.
 
 4 Register port
 ===============
@@ -199,7 +201,8 @@ Configuration registers are read by the data path when a sector is paired
 2 and 3); a write during a sector takes effect at the next one. BUDGET is
 read at each admission test. CONTROL bits 0 and 1 act at once: a disabled
 actuator discards its lanes' words and starts no sector, and a sector
-already paired is finished.
+already paired is finished. A sector whose marks straddle a change of the
+enable is paired or dropped whole, and sets no slip bit.
 
 5 Resets
 ========

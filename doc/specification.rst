@@ -193,9 +193,15 @@ stores; a lane reset aborts the sector in progress with status "lane reset".
 The words of both lanes of an actuator that are taken while either lane's
 reset port is low, and up to 7 ns after it rises, are discarded.
 
-An actuator pairs no new sector while the LLR store could not hold a
-status-only result for it (section 3.4), and then discards its words as if
-it were disabled.
+An actuator's enable is high while its CONTROL bit is set and the LLR store
+has room for a status-only result (section 3.4). It is applied when the two
+marks pair, normally at the second mark: with the enable high the sector
+starts, and with it low both stores are flushed and the sector is dropped
+whole, with no result and no sector number. Each lane keeps its words from
+its mark whatever the enable, so a sector whose marks straddle a change of
+the enable is paired or dropped whole, and sets no slip bit. A store that
+would exceed 64 samples while the actuator waits outside a sector with its
+enable low is flushed without a slip.
 
 3.3 Soft detector
 -----------------

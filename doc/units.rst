@@ -104,8 +104,8 @@ Port                Dir  Width  Meaning
 ==================  ===  =====  ===========================================================
 ref_*, sec_*        in          word_valid, word_data, word_sync and lane_in_reset of the
                                 reference (even) and second (odd) lane
-enable              in   1      actuator enable and the LLR store's pair_room; while low,
-                                words are discarded and no sector starts
+enable              in   1      actuator enable and the LLR store's pair_room, applied when
+                                the marks pair; while low, a pair of marks is dropped
 offset              in   5      sampled at pairing
 weight0, weight1    in   4      sampled at pairing
 shift               in   3      sampled at pairing
