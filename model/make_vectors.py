@@ -118,6 +118,7 @@ class Plan:
     sigma: float = SIGMA
     within: int = None
     pause: tuple = None
+    paired: bool = True
 
 
 # A run's number seeds its random streams, so that vectors stay the same when
@@ -236,6 +237,23 @@ RUNS = [
     # them again in the reset pair before it. A core reset precedes each of
     # these sectors, so their numbers start again from 0.
     Run(19, "reset_overlap", [], ([], [quick(), quick(restart=True), quick(restart=True)]), lead=LEAD,
+        readme=True),
+    # The output is held from the core-reset beat, and each of ten short
+    # sectors on actuators 0 and 1 in turn is aborted by a lane reset, which
+    # leaves no room to pair. The bench lets the room return between the
+    # marks of actuator 1's sixth sector, so that sector is paired and
+    # decoded.
+    Run(20, "room_straddle", [(CONTROL, 0x03), (DECODE, 0x001)],
+        ([clean(abort=sector.LANE_RESET, length=QUEUE_LENGTH) for _ in range(5)],
+         [clean(abort=sector.LANE_RESET, length=QUEUE_LENGTH) for _ in range(5)] + [one_pass()]),
+        readme=True),
+    # Actuator 0 starts disabled and is enabled between the marks of its
+    # first sector, which is decoded. It is disabled between the marks of
+    # the second, which gets no result and no sector number, and enabled
+    # again before the third, which a lane reset aborts.
+    Run(21, "enable_straddle", [(CONTROL, 0x02), (DECODE, 0x001)],
+        ([one_pass(), clean(paired=False, length=QUEUE_LENGTH),
+          clean(abort=sector.LANE_RESET, length=QUEUE_LENGTH)], []),
         readme=True),
     Run(15, "offset_sweep", [(CONTROL, 0x0F), (COMBINE[0], 0x00034400), (COMBINE[1], 0x00034410)],
         ([quick(combine=0x00034400 | offset) for offset in OFFSET_ORDER[:16]],
@@ -462,7 +480,7 @@ def build_actuator(model, actuator, run, registers):
             else:
                 codeword, reference, second = sector_samples(model, plan, rng, offset, taps)
             item = Sector(plan, codeword, reference, second, combine)
-            if plan.abort is not None:
+            if plan.abort is not None or not plan.paired:
                 break
             decode(model, item, taps, llr_shift, settings)
             if accepted(item, settings):
@@ -561,6 +579,9 @@ def results(actuator, items):
     for item in items:
         if item.plan.restart:
             sequence = 0
+        if not item.plan.paired:
+            summary.append((None, item, None, "not paired, no result and no sector number"))
+            continue
         if item.plan.abort is not None:
             status = sector.status_word(actuator, sequence, 0, 0, item.plan.abort)
             lines += record_lines(status, None, False)
@@ -590,6 +611,8 @@ def results(actuator, items):
 
 def describe(run, actuator, sequence, item, status, text):
     code_names = ["ok", "failed", "budget", "overrun", "lane reset", "deskew slip", "core reset"]
+    if status is None:
+        return f"{run.name:<17} a{actuator} {'':<6} {item.plan.kind:<12} {text}"
     code = status & 15
     words = f"{run.name:<17} a{actuator} seq {sequence:<2} {item.plan.kind:<12} status {status:04x} {code_names[code]:<12}"
     if item.trace is not None:
@@ -720,10 +743,10 @@ def write_timeline(run, folder, registers, streams):
 def verify_lanes(run, actuator, items, lanes):
     """Samples read back from the lane lines must match the modelled sectors."""
     settings = [combine_fields(item.combine) for item in items]
-    aborted = {index for index, item in enumerate(items) if item.plan.abort is not None}
+    aborted = {index for index, item in enumerate(items) if item.plan.abort is not None or not item.plan.paired}
     received = channel.receive(lanes[0], lanes[1], settings, aborted)
     for index, item in enumerate(items):
-        if item.plan.abort is not None:
+        if index in aborted:
             continue
         _, weight0, weight1, shift = settings[index]
         expected = channel.combine(item.reference, item.second, weight0, weight1, shift)
