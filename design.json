@@ -81,7 +81,7 @@
       "+test=full_load_locator",
       "+test=scan_mode+registers+overflow",
       "+test=deskew_limit+reset_overlap",
-      "+test=abort_queue+abort_order"
+      "+test=abort_queue+abort_order+room_straddle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1766,6 +1766,120 @@ module pasilla_ldpc_tb;
   endtask
 
   // ==========================================================================
+  // Straddled mark runs
+  // ==========================================================================
+
+  // The second lane of an actuator takes its mark first and the reference
+  // lane some words later, and the actuator's enable changes in between.
+  // The lanes go back to 750 MHz once both marks are in, which halves the
+  // simulated time of the decoded sector.
+  localparam int  STRADDLE_CHECK_WORDS = 32;
+  localparam real FAST_PERIOD_NS       = 1.3333;
+
+  // Both lanes of an actuator stop two words ahead of a mark
+  task automatic stop_before_mark(int actuator, int sector);
+    fork
+      begin
+        wait_lane_index(2 * actuator, lane_mark(2 * actuator, sector) - 2);
+        set_lane_playing(2 * actuator, 1'b0);
+      end
+      begin
+        wait_lane_index(2 * actuator + 1, lane_mark(2 * actuator + 1, sector) - 2);
+        set_lane_playing(2 * actuator + 1, 1'b0);
+      end
+    join
+  endtask
+
+  // Second lane first, the reference lane late_words words later
+  task automatic play_skewed(int actuator, int late_words);
+    int second;
+    second = 2 * actuator + 1;
+    set_lane_playing(second, 1'b1);
+    wait_lane_index(second, lane_index(second) + late_words);
+    set_lane_playing(2 * actuator, 1'b1);
+  endtask
+
+  // The reference lane has sent twice a store's 64 samples past its mark,
+  // so a lone mark would have slipped by now. A slip bit found set is
+  // cleared, so that the next check sees only its own sector.
+  task automatic straddle_status(int actuator, int sector, string label);
+    logic [31:0] flags;
+    wait_lane_index(2 * actuator, lane_mark(2 * actuator, sector) + STRADDLE_CHECK_WORDS);
+    read_register(STATUS, flags);
+    if (flags[1:0] != 2'b00) begin
+      fail($sformatf("STATUS reads 0x%08h after the marks of a%0d sector %0d straddled %s, wanted no slip", flags,
+                     actuator, sector, label));
+      write_register(STATUS, {30'd0, flags[1:0]});
+    end
+  endtask
+
+  // The output is held from the core reset beat. The ten short sectors, on
+  // actuators 0 and 1 in turn about 140 ns apart, each lose a lane to a
+  // 5 ns reset 30 words after their marks. Their results fill the output
+  // stage and the abort queue, so the block has no room to pair another
+  // sector. Lanes 2 and 3 then stop ahead of the sixth mark of actuator 1
+  // and take it at 2.614 ns, lane 2 nine words after lane 3. The output is
+  // released in between, so the room returns while lane 3's mark waits in
+  // its store, and the sector must be paired and decoded.
+  localparam int  ROOM_ABORTS      = 5;
+  localparam int  ROOM_LATE_WORDS  = 9;
+  localparam int  ROOM_READY_WORDS = 5;
+  localparam real ROOM_PERIOD_NS   = 2.614;
+
+  int room_lanes [2][ROOM_ABORTS] = '{'{1, 0, 1, 0, 1}, '{2, 3, 2, 3, 2}};
+
+  function automatic real room_delay();
+    if (lane_mark(0, 0) < 0 || lane_mark(2, 0) < 0) return 0.0;
+    return (lane_mark(0, 0) - lane_mark(2, 0)) * lane_period(0) + QUEUE_SPACING_NS;
+  endfunction
+
+  task automatic room_straddle_scenario();
+    int  marks [2];
+    real taken;
+    order_checked = 1'b1;
+    while (reset_beat_pending) @(posedge core_clk);
+    ready_hold = 1'b1;
+    $display("HOLD %0.2f us output held from the core reset beat", now_us());
+
+    fork
+      begin
+        for (int sector = 0; sector < ROOM_ABORTS; sector++)
+          lane_reset_in_sector(room_lanes[0][sector], 5.0, QUEUE_RESET_WORDS, sector);
+      end
+      begin
+        for (int sector = 0; sector < ROOM_ABORTS; sector++)
+          lane_reset_in_sector(room_lanes[1][sector], 5.0, QUEUE_RESET_WORDS, sector);
+      end
+      stop_before_mark(1, ROOM_ABORTS);
+    join
+    if (transfers_seen != 1) fail($sformatf("room_straddle: %0d results left while the output was held",
+                                            transfers_seen - 1));
+
+    // Straddling sector
+    marks[0] = lane_mark(2, ROOM_ABORTS);
+    marks[1] = lane_mark(3, ROOM_ABORTS);
+    set_lane_period(2, ROOM_PERIOD_NS);
+    set_lane_period(3, ROOM_PERIOD_NS);
+    fork
+      play_skewed(1, ROOM_LATE_WORDS);
+    join_none
+    wait_lane_index(3, marks[1] + 1);
+    taken = $realtime;
+    wait_lane_index(3, marks[1] + 1 + ROOM_READY_WORDS);
+    ready_hold = 1'b0;
+    $display("HOLD %0.2f us output released %0d words after the mark of lane 3", now_us(), ROOM_READY_WORDS);
+    if (lane_index(2) > marks[0]) fail("room_straddle: the output was released after the mark of lane 2");
+    order_expected.push_back(record_head(1, ROOM_ABORTS)[14:10]);
+
+    wait_lane_index(2, marks[0] + 1);
+    $display("MARK %0.2f us a1 sector %0d on lane 2, %0.1f ns after lane 3", now_us(), ROOM_ABORTS,
+             $realtime - taken);
+    set_lane_period(2, FAST_PERIOD_NS);
+    set_lane_period(3, FAST_PERIOD_NS);
+    straddle_status(1, ROOM_ABORTS, "the return of room");
+  endtask
+
+  // ==========================================================================
   // Full-load locator run
   // ==========================================================================
 
@@ -2329,7 +2443,7 @@ module pasilla_ldpc_tb;
       case (tests[index])
         "workload_aligned", "workload_offset", "erased", "lane_reset", "core_reset", "registers", "budget",
         "lane_sweep", "locator", "overflow", "scan_mode", "full_load_locator", "offset_sweep", "deskew_limit",
-        "abort_queue", "abort_order", "reset_overlap": ;
+        "abort_queue", "abort_order", "reset_overlap", "room_straddle": ;
         default: fail($sformatf("unknown test '%s'", tests[index]));
       endcase
       if (tests.size() > 1 && (tests[index] == "lane_sweep" || tests[index] == "offset_sweep"))
@@ -2457,6 +2571,11 @@ module pasilla_ldpc_tb;
     end else if (test_name == "abort_order") begin
       set_lane_playing(0, 1'b1);
       set_lane_playing(1, 1'b1);
+    end else if (test_name == "room_straddle") begin
+      $display("START actuator 1 delayed by %0.1f ns", room_delay());
+      fork
+        start_lanes(room_delay());
+      join_none
     end else if (test_name != "reset_overlap") begin
       start_lanes(0.0);
     end
@@ -2474,6 +2593,7 @@ module pasilla_ldpc_tb;
       "abort_queue": abort_queue_scenario();
       "abort_order": abort_order_scenario();
       "reset_overlap": reset_overlap_scenario();
+      "room_straddle": room_straddle_scenario();
       default:      ;
     endcase
 
