@@ -79,7 +79,7 @@
       "+test=lane_sweep",
       "+test=locator",
       "+test=full_load_locator",
-      "+test=scan_mode+registers+overflow",
+      "+test=scan_mode+registers+overflow+enable_straddle",
       "+test=deskew_limit+reset_overlap",
       "+test=abort_queue+abort_order+room_straddle"
     ]

@@ -1879,6 +1879,74 @@ module pasilla_ldpc_tb;
     straddle_status(1, ROOM_ABORTS, "the return of room");
   endtask
 
+  // Actuator 0 starts disabled, and lanes 0 and 1 run at 2.521 ns with
+  // lane 0 ten words behind lane 1. CONTROL enables the actuator a few
+  // words after lane 1's first mark, so the first sector must pair and
+  // decode. The actuator is disabled in the same way between the marks of
+  // the second sector, which must be dropped whole, and enabled again.
+  //
+  // Lane 1 is then reset inside the dropped sector's words. A sector that
+  // had been paired would end there with a lane reset result, so the
+  // only result of the third sector, aborted by another lane reset, must
+  // carry sector number 1.
+  localparam int  ENABLE_LATE_WORDS  = 10;
+  localparam int  ENABLE_WRITE_WORDS = 3;
+  localparam int  DROP_RESET_WORDS   = 80;
+  localparam real ENABLE_PERIOD_NS   = 2.521;
+
+  // The write must end before lane 0's mark is played, so that the enable
+  // changes between the two marks.
+  task automatic straddle_control(int sector, logic [31:0] value);
+    wait_lane_index(1, lane_mark(1, sector) + 1 + ENABLE_WRITE_WORDS);
+    write_register(CONTROL, value);
+    note_configuration(CONTROL, value);
+    $display("CONTROL %0.2f us 0x%0h written %0d words after the mark of lane 1 in a0 sector %0d", now_us(), value,
+             lane_index(1) - lane_mark(1, sector) - 1, sector);
+    if (lane_index(0) > lane_mark(0, sector))
+      fail($sformatf("enable_straddle: CONTROL was written after the mark of lane 0 in sector %0d", sector));
+  endtask
+
+  task automatic enable_straddle_scenario();
+    set_lane_playing(2, 1'b1);
+    set_lane_playing(3, 1'b1);
+
+    // Enabled between the marks
+    set_lane_period(0, ENABLE_PERIOD_NS);
+    set_lane_period(1, ENABLE_PERIOD_NS);
+    fork
+      play_skewed(0, ENABLE_LATE_WORDS);
+    join_none
+    straddle_control(0, 32'h0000_0003);
+    wait_lane_index(0, lane_mark(0, 0) + 1);
+    set_lane_period(0, FAST_PERIOD_NS);
+    set_lane_period(1, FAST_PERIOD_NS);
+    straddle_status(0, 0, "the enable");
+
+    // Disabled between the marks
+    stop_before_mark(0, 1);
+    set_lane_period(0, ENABLE_PERIOD_NS);
+    set_lane_period(1, ENABLE_PERIOD_NS);
+    fork
+      play_skewed(0, ENABLE_LATE_WORDS);
+    join_none
+    straddle_control(1, 32'h0000_0002);
+    straddle_status(0, 1, "the disable");
+    write_register(CONTROL, 32'h0000_0003);
+    note_configuration(CONTROL, 32'h0000_0003);
+    if (lane_index(1) >= lane_mark(1, 1) + DROP_RESET_WORDS)
+      fail("enable_straddle: the actuator was enabled again after the reset in the dropped sector was due");
+    wait_lane_index(1, lane_mark(1, 1) + DROP_RESET_WORDS);
+    #(lane_period(1) * 0.6);
+    $display("RESET %0.2f us lane 1 for 5.0 ns inside the dropped sector of actuator 0", now_us());
+    pulse_lane_reset(1, 5.0);
+
+    // Aborted third sector, the second one paired
+    wait_lane_index(1, lane_mark(1, 2) + QUEUE_RESET_WORDS);
+    #(lane_period(1) * 0.6);
+    $display("RESET %0.2f us lane 1 for 5.0 ns inside the third sector of actuator 0", now_us());
+    pulse_lane_reset(1, 5.0);
+  endtask
+
   // ==========================================================================
   // Full-load locator run
   // ==========================================================================
@@ -2443,7 +2511,7 @@ module pasilla_ldpc_tb;
       case (tests[index])
         "workload_aligned", "workload_offset", "erased", "lane_reset", "core_reset", "registers", "budget",
         "lane_sweep", "locator", "overflow", "scan_mode", "full_load_locator", "offset_sweep", "deskew_limit",
-        "abort_queue", "abort_order", "reset_overlap", "room_straddle": ;
+        "abort_queue", "abort_order", "reset_overlap", "room_straddle", "enable_straddle": ;
         default: fail($sformatf("unknown test '%s'", tests[index]));
       endcase
       if (tests.size() > 1 && (tests[index] == "lane_sweep" || tests[index] == "offset_sweep"))
@@ -2576,7 +2644,7 @@ module pasilla_ldpc_tb;
       fork
         start_lanes(room_delay());
       join_none
-    end else if (test_name != "reset_overlap") begin
+    end else if (test_name != "reset_overlap" && test_name != "enable_straddle") begin
       start_lanes(0.0);
     end
 
@@ -2594,6 +2662,7 @@ module pasilla_ldpc_tb;
       "abort_order": abort_order_scenario();
       "reset_overlap": reset_overlap_scenario();
       "room_straddle": room_straddle_scenario();
+      "enable_straddle": enable_straddle_scenario();
       default:      ;
     endcase
 
