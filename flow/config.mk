@@ -124,6 +124,10 @@ export CLOCK_ECO_GAIN_PS    = 0.3
 # and the sign-off's.
 export ECO_HOLD_MARGIN_PS = 5
 
+# The SRAM data and address pins read about 6 ps less hold slack in the
+# sign-off than in the repair, so they get this much more margin on top.
+export ECO_SRAM_HOLD_MARGIN_PS = 6
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

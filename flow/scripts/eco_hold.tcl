@@ -16,6 +16,17 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# SRAM data pins
+# The sign-off's extraction gives the SRAM data and address pins about 6 ps
+# less hold slack at the fast corner than this session's, more than at the
+# register pins, and its check missed two of them by 2 ps. Their clock
+# pins get a larger hold uncertainty here, so the repair leaves them that
+# much more margin.
+set sram_hold_ps [expr {8 + $::env(ECO_SRAM_HOLD_MARGIN_PS)}]
+foreach macro [get_cells -hierarchical *u_macro] {
+  set_clock_uncertainty -hold $sram_hold_ps [get_pins [get_full_name $macro]/clk]
+}
+
 # The hold repair after the tree ran on estimated wires and left misses of
 # a few picoseconds at the fast corner. They are repaired here on the
 # extracted wires of the routed block, with a margin for the difference
