@@ -16,6 +16,7 @@ module deskew_combine_tb;
   localparam int SLIP_SECTOR = 3;
   localparam int EARLY_RESET_SECTOR = 4;
   localparam int DISABLED_SECTOR = 5;
+  localparam int PAIRED_SECTORS = SECTORS - 1;
 
   // ==========================================================================
   // Clock, reset and vectors
@@ -30,6 +31,17 @@ module deskew_combine_tb;
   logic [24:0] second_words [WORDS];
   logic [15:0] settings [SECTORS];
   logic [23:0] expected [SECTORS * GROUPS];
+
+  // Word index of each sector's mark, per lane
+  logic [39:0] marks [SECTORS];
+
+  function automatic int reference_mark(int index);
+    return int'(marks[index][39:20]);
+  endfunction
+
+  function automatic int second_mark(int index);
+    return int'(marks[index][19:0]);
+  endfunction
 
   // ==========================================================================
   // Device under test
@@ -55,6 +67,7 @@ module deskew_combine_tb;
   logic        sector_abort;
   logic [3:0]  abort_code;
   logic        slip;
+  logic        sector_paired;
 
   deskew_combine dut (
     .clk               (clk),
@@ -78,7 +91,8 @@ module deskew_combine_tb;
     .sample_first      (sample_first),
     .sector_abort      (sector_abort),
     .abort_code        (abort_code),
-    .slip              (slip)
+    .slip              (slip),
+    .sector_paired     (sector_paired)
   );
 
   // ==========================================================================
@@ -156,6 +170,8 @@ module deskew_combine_tb;
   int   groups_total = 0;
   int   aborts = 0;
   int   slips = 0;
+  int   pairings = 0;
+  logic sector_was_paired [SECTORS] = '{default: 1'b0};
   logic expect_abort = 1'b0;
   logic [3:0] expect_code = '0;
   logic early_reset_armed = 1'b0;
@@ -170,11 +186,31 @@ module deskew_combine_tb;
   endtask
 
   always @(posedge clk) begin
-    if (!rst && ($isunknown(sample_valid) || $isunknown(sector_abort) || $isunknown(slip))) begin
+    if (!rst && ($isunknown(sample_valid) || $isunknown(sector_abort) || $isunknown(slip)
+                 || $isunknown(sector_paired))) begin
       $error("unknown control output");
       errors++;
     end
+    if (!rst && sector_paired) begin
+      pairings++;
+      if (sector >= SECTORS || sector_was_paired[sector]) begin
+        $error("sector %0d: unexpected sector_paired", sector);
+        errors++;
+      end else if (!(ref_index - reference_mark(sector) inside {[1:32]})
+                   || !(sec_index - second_mark(sector) inside {[1:32]})) begin
+        $error("sector %0d: sector_paired %0d and %0d words from its marks", sector,
+               ref_index - reference_mark(sector), sec_index - second_mark(sector));
+        errors++;
+      end else begin
+        sector_was_paired[sector] = 1'b1;
+      end
+    end
+
     if (!rst && sample_valid && sample_ready) begin
+      if (sector < SECTORS && group == 0 && !sector_was_paired[sector]) begin
+        $error("sector %0d: first group without sector_paired", sector);
+        errors++;
+      end
       if (sector >= SECTORS) begin
         $error("group after the last sector");
         errors++;
@@ -247,22 +283,31 @@ module deskew_combine_tb;
     end
   end
 
-  // The disabled sector: enable is low while its marks pass
-  int disabled_mark = -1;
+  // ==========================================================================
+  // Enable changes, placed by the lane word index
+  // ==========================================================================
+
+  int enable_step = 0;
 
   always @(posedge clk) begin
-    if (sector == DISABLED_SECTOR && disabled_mark < 0) begin
-      enable = 1'b0;
-      for (int i = ref_index; i < WORDS; i++) begin
-        if (reference_words[i][24]) begin
-          disabled_mark = i;
-          break;
-        end
+    case (enable_step)
+      0: if (sector >= DISABLED_SECTOR) begin
+        enable = 1'b0;
+        enable_step++;
       end
+      1: if (ref_index > reference_mark(DISABLED_SECTOR) + 20
+             && sec_index > second_mark(DISABLED_SECTOR) + 20) begin
+        enable = 1'b1;
+        enable_step++;
+      end
+      default: ;
+    endcase
+  end
+
+  // The dropped sector gets no group, so the checker moves past it at once
+  always @(posedge clk) begin
+    if (sector == DISABLED_SECTOR) begin
       next_sector();
-    end
-    if (disabled_mark >= 0 && ref_index > disabled_mark + 20 && sec_index > disabled_mark + 20) begin
-      enable = 1'b1;
     end
   end
 
@@ -278,6 +323,7 @@ module deskew_combine_tb;
     $readmemh({folder, "/reference.hex"}, reference_words);
     $readmemh({folder, "/second.hex"}, second_words);
     $readmemh({folder, "/settings.hex"}, settings);
+    $readmemh({folder, "/marks.hex"}, marks);
     $readmemh({folder, "/expect.hex"}, expected);
     {shift, weight1, weight0, offset} = settings[0][15:0];
     repeat (5) @(posedge clk);
@@ -310,12 +356,14 @@ module deskew_combine_tb;
       errors++;
     end
     slips = slips - 1;
-    if (aborts != 3 || slips != 1) begin
-      $error("%0d aborts and %0d slips, expected 3 and 1", aborts, slips);
+    if (aborts != 3 || slips != 1 || pairings != PAIRED_SECTORS) begin
+      $error("%0d aborts, %0d slips and %0d pairings, expected 3, 1 and %0d", aborts, slips, pairings,
+             PAIRED_SECTORS);
       errors++;
     end
     if (errors == 0) begin
-      $display("DESKEW_COMBINE PASS: %0d groups, %0d aborts, %0d slips", groups_total, aborts, slips);
+      $display("DESKEW_COMBINE PASS: %0d groups, %0d pairings, %0d aborts, %0d slips", groups_total,
+               pairings, aborts, slips);
     end else begin
       $display("DESKEW_COMBINE FAIL: %0d errors", errors);
     end

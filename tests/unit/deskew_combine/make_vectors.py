@@ -25,6 +25,7 @@ def main(folder):
     second = []
     reference_marks = []
     second_marks = []
+    sector_marks = []
     position = 4 * GAP_WORDS
     reference.append(rng.integers(-32, 32, 4 * GAP_WORDS))
     second.append(rng.integers(-32, 32, 4 * GAP_WORDS))
@@ -38,6 +39,7 @@ def main(folder):
         # Both marks on the word taken at the same strobe
         reference_marks.append(position)
         second_marks.append(position)
+        sector_marks.append((position // 4, position // 4))
         if sector == INSIDE_MARK_SECTOR:
             reference_marks.append(position + 4 * 4000)
             second_marks.append(position + 4 * 4000)
@@ -59,6 +61,8 @@ def main(folder):
         handle.writelines(f"{line & 0x1FFFFFF:07x}\n" for line in reference_lines)
     with open(os.path.join(folder, "second.hex"), "w") as handle:
         handle.writelines(f"{line & 0x1FFFFFF:07x}\n" for line in second_lines)
+    with open(os.path.join(folder, "marks.hex"), "w") as handle:
+        handle.writelines(f"{reference_word:05x}{second_word:05x}\n" for reference_word, second_word in sector_marks)
     with open(os.path.join(folder, "settings.hex"), "w") as handle:
         for offset, weight0, weight1, shift in settings:
             handle.write(f"{(shift << 13) | (weight1 << 9) | (weight0 << 5) | offset:04x}\n")
