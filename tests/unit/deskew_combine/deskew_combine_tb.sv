@@ -7,16 +7,18 @@
 
 module deskew_combine_tb;
 
-  localparam int SECTORS = 8;
+  localparam int SECTORS = 9;
   localparam int GROUPS = 9216;
-  localparam int WORDS = 73985;
+  localparam int WORDS = 83228;
 
   // Scenario per sector
   localparam int LANE_RESET_SECTOR = 2;
   localparam int SLIP_SECTOR = 3;
   localparam int EARLY_RESET_SECTOR = 4;
   localparam int DISABLED_SECTOR = 5;
-  localparam int PAIRED_SECTORS = SECTORS - 1;
+  localparam int RAISED_SECTOR = 6;
+  localparam int LOWERED_SECTOR = 7;
+  localparam int PAIRED_SECTORS = SECTORS - 2;
 
   // ==========================================================================
   // Clock, reset and vectors
@@ -287,6 +289,11 @@ module deskew_combine_tb;
   // Enable changes, placed by the lane word index
   // ==========================================================================
 
+  // The enable is low over both marks of DISABLED_SECTOR, rises between the
+  // marks of RAISED_SECTOR (second lane first) and is low over the second mark
+  // only of LOWERED_SECTOR (reference lane first). Each change is kept two
+  // words or more from a mark, so the blocking update cannot race the DUT
+  // taking the marked word.
   int enable_step = 0;
 
   always @(posedge clk) begin
@@ -300,13 +307,37 @@ module deskew_combine_tb;
         enable = 1'b1;
         enable_step++;
       end
+      2: if (sec_index >= second_mark(RAISED_SECTOR) - 4) begin
+        enable = 1'b0;
+        enable_step++;
+      end
+      3: if (ref_index >= reference_mark(RAISED_SECTOR) - 2) begin
+        if (sec_index < second_mark(RAISED_SECTOR) + 3) begin
+          $error("sector %0d: enable raised before the second lane's mark was taken", RAISED_SECTOR);
+          errors++;
+        end
+        enable = 1'b1;
+        enable_step++;
+      end
+      4: if (ref_index >= reference_mark(LOWERED_SECTOR) + 3) begin
+        if (sec_index > second_mark(LOWERED_SECTOR) - 2) begin
+          $error("sector %0d: enable lowered after the second lane's mark", LOWERED_SECTOR);
+          errors++;
+        end
+        enable = 1'b0;
+        enable_step++;
+      end
+      5: if (sec_index >= second_mark(LOWERED_SECTOR) + 6) begin
+        enable = 1'b1;
+        enable_step++;
+      end
       default: ;
     endcase
   end
 
-  // The dropped sector gets no group, so the checker moves past it at once
+  // Dropped sectors get no group, so the checker moves past them at once
   always @(posedge clk) begin
-    if (sector == DISABLED_SECTOR) begin
+    if (sector == DISABLED_SECTOR || sector == LOWERED_SECTOR) begin
       next_sector();
     end
   end

@@ -12,10 +12,13 @@ import numpy as np
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
 import channel  # noqa: E402
 
-SECTORS = 8
+SECTORS = 9
 GAP_WORDS = 24
 INSIDE_MARK_SECTOR = 1
 SEED = 7
+
+# Second lane's mark against the reference lane's, in words
+SECOND_MARK_SHIFT = {6: -10, 7: 8}
 
 
 def main(folder):
@@ -36,10 +39,11 @@ def main(folder):
         shift = int(rng.integers(0, 8))
         settings.append((offset, weight0, weight1, shift))
 
-        # Both marks on the word taken at the same strobe
+        # Both marks on the word taken at the same strobe, unless shifted
+        second_mark = position + 4 * SECOND_MARK_SHIFT.get(sector, 0)
         reference_marks.append(position)
-        second_marks.append(position)
-        sector_marks.append((position // 4, position // 4))
+        second_marks.append(second_mark)
+        sector_marks.append((position // 4, second_mark // 4))
         if sector == INSIDE_MARK_SECTOR:
             reference_marks.append(position + 4 * 4000)
             second_marks.append(position + 4 * 4000)
