@@ -343,11 +343,71 @@ module deskew_combine_tb;
   end
 
   // ==========================================================================
+  // Directed lone marks
+  // ==========================================================================
+
+  // One word in three cycles on both lanes, the first word of the marked lane
+  // carrying its mark; the other lane sends unmarked words
+  task automatic lone_words(input logic second_marked, input int count, input logic marked);
+    for (int i = 0; i < count; i++) begin
+      ref_word_valid <= 1'b1;
+      sec_word_valid <= 1'b1;
+      ref_word_sync  <= marked && i == 0 && !second_marked;
+      sec_word_sync  <= marked && i == 0 && second_marked;
+      @(posedge clk);
+      ref_word_valid <= 1'b0;
+      sec_word_valid <= 1'b0;
+      ref_word_sync  <= 1'b0;
+      sec_word_sync  <= 1'b0;
+      repeat (2) @(posedge clk);
+    end
+  endtask
+
+  // 64 samples from the mark are held and the 65th slips, unless the enable
+  // is low by then
+  task automatic lone_mark(input logic second_marked, input logic enable_at_mark,
+                           input logic enable_after, input string label);
+    int first_slips;
+    int held_slips;
+    first_slips = slips;
+    enable = enable_at_mark;
+    lone_words(second_marked, 4, 1'b1);
+    enable = enable_after;
+    lone_words(second_marked, 12, 1'b0);
+    if (slips != first_slips) begin
+      $error("%s: slip with 64 samples held", label);
+      errors++;
+    end
+
+    lone_words(second_marked, 1, 1'b0);
+    repeat (4) @(posedge clk);
+    if (slips != first_slips + int'(enable_after)) begin
+      $error("%s: %0d slips with 68 samples held, expected %0d", label, slips - first_slips,
+             int'(enable_after));
+      errors++;
+    end
+    held_slips = slips;
+
+    // Words after the slip or the flush are not kept
+    lone_words(second_marked, 3, 1'b0);
+    repeat (4) @(posedge clk);
+    if (slips != held_slips) begin
+      $error("%s: slip after the store was emptied", label);
+      errors++;
+    end
+    enable = 1'b1;
+    repeat (4) @(posedge clk);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
   initial begin
     string folder;
+    int vector_groups;
+    int vector_pairings;
+    int vector_aborts;
     if (!$value$plusargs("vectors=%s", folder)) begin
       folder = ".";
     end
@@ -366,32 +426,28 @@ module deskew_combine_tb;
       errors++;
     end
 
-    // Waiting to pair: 64 samples from the mark are held, the 65th slips
-    directed = 1'b1;
-    repeat (4) @(posedge clk);
-    for (int i = 0; i < 17; i++) begin
-      ref_word_valid <= 1'b1;
-      ref_word_sync  <= i == 0;
-      @(posedge clk);
-      ref_word_valid <= 1'b0;
-      ref_word_sync  <= 1'b0;
-      repeat (2) @(posedge clk);
-      if (i == 15 && slips != 1) begin
-        $error("slip with 64 samples held");
-        errors++;
-      end
-    end
-    repeat (4) @(posedge clk);
-    if (slips != 2) begin
-      $error("no slip with 68 samples held");
-      errors++;
-    end
-    slips = slips - 1;
     if (aborts != 3 || slips != 1 || pairings != PAIRED_SECTORS) begin
       $error("%0d aborts, %0d slips and %0d pairings, expected 3, 1 and %0d", aborts, slips, pairings,
              PAIRED_SECTORS);
       errors++;
     end
+    vector_groups = groups_total;
+    vector_pairings = pairings;
+    vector_aborts = aborts;
+
+    // Lone marks, first with the enable low, then with it high
+    directed = 1'b1;
+    repeat (4) @(posedge clk);
+    lone_mark(1'b0, 1'b0, 1'b0, "reference lane marked, enable low");
+    lone_mark(1'b1, 1'b1, 1'b0, "second lane marked, enable lowered after the mark");
+    lone_mark(1'b0, 1'b1, 1'b1, "reference lane marked, enable high");
+    lone_mark(1'b1, 1'b1, 1'b1, "second lane marked, enable high");
+    if (aborts != vector_aborts || pairings != vector_pairings || groups_total != vector_groups) begin
+      $error("lone marks: %0d aborts, %0d pairings and %0d groups", aborts - vector_aborts,
+             pairings - vector_pairings, groups_total - vector_groups);
+      errors++;
+    end
+
     if (errors == 0) begin
       $display("DESKEW_COMBINE PASS: %0d groups, %0d pairings, %0d aborts, %0d slips", groups_total,
                pairings, aborts, slips);
