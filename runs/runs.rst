@@ -39,6 +39,8 @@ cts-8       18e5fda  GDS, ECO    +22.2      0           +9.1      225 (a)   0   
 signoff-10  2fc9d84  sign-off    +30.3      0           +7.4      318 (a)   0    177,581      runs/signoff-10.rst
 signoff-11  64137f7  sign-off    +30.3      0           +7.4      318 (a)   0    177,581      runs/signoff-11.rst
 mutants-2   6be3835  proofs      n/a        n/a         n/a       n/a       n/a  n/a          runs/mutants-2.rst
+signoff-12  67bda39  sign-off    +35.7      0           -1.9      188 (a)   n/a  177,944      runs/signoff-12.rst
+signoff-13  86c68ae  sign-off    +35.7      0           +2.3      188 (a)   0    177,944      runs/signoff-13.rst
 ==========  =======  ==========  =========  ==========  ========  ========  ===  ===========  ==========================
 
 The cells column is the synthesized count. From route-1 on, slacks are
@@ -105,9 +107,16 @@ signoff-11 is the release run of release 1.4, ``make signoff``, ``make
 handoff`` and ``make gray-record`` on a clean checkout of commit 64137f7,
 on the same layout rebuilt byte for byte (SIGNOFF PASS, 28 checks).
 mutants-2 answers the two mutants of the repairs that survive the bench
-with proofs, and reruns the unit-test answers of release 1.1.
+with proofs, and reruns the unit-test answers of release 1.1. signoff-12
+is the first sign-off of the straddle repair (commit 3e2cbe0), on a new
+flow run of that RTL; it failed hold at the fast corner on two SRAM data
+pins and was stopped after its slack check, so its DRC column is empty.
+signoff-13 is the release run of release 1.5, ``make signoff``, ``make
+handoff`` and ``make gray-record`` on a clean checkout of commit 86c68ae,
+whose hold ECO leaves the SRAM pins more margin (SIGNOFF PASS, 28
+checks).
 runs/signoff.csv is written by the sign-off itself (``signoff run ...
---record``) and holds the figures of signoff-11.
+--record``) and holds the figures of signoff-13.
 
 The testbench's lane-clock sweep has a record of its own (Run lane_sweep:
 lane clocks swept independently), which ``make lane-sweep-report``
@@ -122,5 +131,6 @@ and the layout database that it measured. Its first edition measured the
 route-3 layout at commit 20a111f, and run signoff-6 wrote it again with
 the same figures. Run signoff-7 wrote it on the cts-5 layout, run
 signoff-8 on the cts-6 layout and run signoff-9 on the cts-7 layout. The
-present one was written in run signoff-11, on the layout of commit
-c99e49a.
+one of run signoff-11 measured the layout of commit c99e49a, and the
+present one was written in run signoff-13, on the layout of commit
+86c68ae.
