@@ -220,12 +220,16 @@ the reason for none, and the test or run that covers it. Test names are the test
        states.
      - reset_overlap (idle pair around the release)
    * - P3
-     - The two marks of one frame strobe reach the deskew stage a cycle
-       apart; when pairing is allowed again between them, one mark is
-       dropped and the other waits, and the actuator's slip bit is set
-       although the lanes are aligned.
+     - The two marks of one frame strobe reach the deskew stage some
+       cycles apart. When the actuator's enable rose between them (room
+       for a status-only result returning behind a held port, or a
+       CONTROL write), the first mark was dropped, the second waited
+       for it, and the actuator's slip bit was set although the lanes
+       were aligned.
      - minor
-     - No fix. Only while results wait behind a held port, and the
-       sector at that edge is not paired, as the interface allows; the
-       slip bit is the only wrong report.
-     - none; listed in the README
+     - The enable is applied when the marks pair. Each lane keeps its
+       words from its mark, and the sector is paired or dropped whole
+       with no slip bit (3e2cbe0).
+     - room_straddle (room returns between the marks); enable_straddle
+       (CONTROL enables and then disables the actuator between the
+       marks); deskew_combine unit testbench (straddling and lone marks)

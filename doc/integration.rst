@@ -24,7 +24,7 @@ run that made them; the runs are recorded in runs/.
 ==================
 
 The block's outline is given below (runs route-3 and signoff-7 to
-signoff-11, which share it).
+signoff-13, which share it).
 
 ================  ========================================================
 Item              Value
@@ -73,8 +73,8 @@ M9       supply pins, straps 1.6 um wide at 21.6 um (VDD and VSS alternate)
 
 The top level connects to every M9 strap along its length. The block's
 own static drop, with ideal sources on its 14 M9 pin shapes of each rail,
-is 1.03% of VDD on VDD and 0.95% on VSS (sign-off run
-signoff-11, layout of commit c99e49a, typical corner, activity of the aligned
+is 1.28% of VDD on VDD and 1.13% on VSS (sign-off run
+signoff-13, layout of commit 86c68ae, typical corner, activity of the aligned
 workload run, SRAM power as stated in section 10). The requirements allow
 3% per rail for block and top together, since their drops add. The top
 level must therefore hold its own drop from the bumps to the block's M9
@@ -99,30 +99,30 @@ clock mux that selects scan_clk in shift mode. Insertion delay is the
 derated late arrival at the latest register or SRAM clock pin, counted
 from the port, and skew the spread of the arrivals over the clock's
 registers and SRAM pins. The figures below are from the extracted routed
-block (run signoff-11 on commit 64137f7, layout of commit c99e49a,
-``make clock-report``), in ps.
+block (run signoff-13 on commit 86c68ae, ``make clock-report``), in
+ps.
 
 =========  ========  ======  ===================  ===================
 Clock      Period    Mode    Insertion slow/fast  Skew slow/fast
 =========  ========  ======  ===================  ===================
-core_clk   833       func    369.7 / 264.3        51.8 / 58.3
-rclk0      1333      func    152.6 / 95.1         7.9 / 8.7
-rclk1      1333      func    140.1 / 88.4         8.7 / 7.1
-rclk2      1333      func    148.9 / 92.3         8.6 / 6.8
-rclk3      1333      func    197.2 / 131.7        10.5 / 11.3
-scan_clk   5000      shift   375.4 / 266.5        51.8 / 58.3
+core_clk   833       func    359.3 / 252.0        51.5 / 54.8
+rclk0      1333      func    128.2 / 77.4         5.2 / 3.0
+rclk1      1333      func    116.5 / 74.0         13.2 / 8.3
+rclk2      1333      func    152.8 / 98.4         15.1 / 9.1
+rclk3      1333      func    238.2 / 151.4        16.5 / 13.2
+scan_clk   5000      shift   365.2 / 254.5        51.5 / 54.8
 =========  ========  ======  ===================  ===================
 
 Every clock meets the requirements' 380 ps and 60 ps at both corners. Each
-SRAM clock pin has a buffer of its own, and the pins arrive from 319.8 to
-357.6 ps at the slow corner on core_clk. Every register, SRAM and clock
+SRAM clock pin has a buffer of its own, and the pins arrive from 321.5 to
+355.7 ps at the slow corner on core_clk. Every register, SRAM and clock
 gate clock pin sees its clock's own polarity (``make clock-polarity``);
 the trees are built of SLVT buffers, and since release 1.3 the five clock
 muxes are SLVT AO22x2 cells and the 621 clock gates SLVT ICG cells (ICGx1
 to ICGx5, sized for their loads), in place of the LVT and RVT cells of
-synthesis. The repairs of release 1.4 changed the placement and every
-clock tree (rclk3 now reaches 197.2 ps), so the port latencies in the
-hand-off models changed; a top must read the models of release 1.4.
+synthesis. The repair of release 1.5 changed the placement and every
+clock tree (rclk3 now reaches 238.2 ps), so the port latencies in the
+hand-off models changed; a top must read the models of release 1.5.
 The top must not balance its own core_clk registers to the block's
 insertion: the block's port budgets (section 6) count from the mean
 arrival at its port registers, and the Liberty models carry each port's
@@ -191,7 +191,7 @@ output, so a chain passes its data inverted where it holds an odd number
 of inversions; the scan shift simulation lists each chain's polarity
 (``make scan-shift``: 22 of the 32 chains inverted). A full load takes
 2,628 shift cycles. The shift simulation of the routed netlist passes all
-32 chains (run signoff-11 on commit 64137f7). No ATPG patterns are
+32 chains (run signoff-13 on commit 86c68ae). No ATPG patterns are
 delivered, and capture mode is not constrained.
 
 9 Hand-off views
@@ -235,8 +235,8 @@ drop figures are estimates too. The timing models leave out exceptions
 given with -to, so their arcs to scan_out and to the register port's
 outputs are tighter than the constraints.
 
-The item still open in signoff/pending is the cell count (177,581
-synthesized cells against the planned 85,000). The views of release 1.3
-do not carry release 1.4's placement and clock latencies: a top reads the
-views that ``make handoff`` writes from release 1.4 (the layout of run
-signoff-11, whose model and LEF checks pass).
+The item still open in signoff/pending is the cell count (177,944
+synthesized cells against the planned 85,000). The views of release 1.4
+do not carry release 1.5's placement and clock latencies: a top reads the
+views that ``make handoff`` writes from release 1.5 (the layout of run
+signoff-13, whose model and LEF checks pass).

@@ -1,16 +1,110 @@
 .. ----------------------------------------------------------------------------
 .. release_notes.rst
-.. Release notes of Pasilla-LDPC 1.4, 1.3, 1.2, 1.1 and 1.0
+.. Release notes of Pasilla-LDPC, releases 1.0 to 1.5
 .. ----------------------------------------------------------------------------
 
 ============================
 Pasilla-LDPC release notes
 ============================
 
-1 Release 1.4
+1 Release 1.5
 =============
 
 1.1 Release
+-----------
+
+Release 1.5 of ``pasilla_ldpc`` is the commit that holds these notes,
+tagged v1.5 where the repository keeps tags. It mends one fault of the RTL
+of release 1.4 that was seen at the block's ports: a sector whose two
+marks straddled a rise of its actuator's enable set a false slip bit
+(review row P3). Its layout is a new flow run of the RTL of commit
+3e2cbe0, with the hold ECO of commit 86c68ae. A clean checkout of commit
+86c68ae ran ``make signoff``, ``make handoff`` and ``make gray-record`` in
+run signoff-13 (its release run): SIGNOFF PASS with 28 checks, and every
+own check and hand-off check passed (runs/signoff-13.rst). The bench now
+holds eighteen tests in twelve runs.
+
+1.2 Changes
+-----------
+
+The changes from release 1.4 are listed below with their reason.
+
+==============================  ==================================================
+Change                          Reason, commit and run
+==============================  ==================================================
+the actuator's enable is        a rise of the enable between the two marks of
+applied when the marks pair;    one frame strobe dropped the first mark, and the
+each lane keeps its words from  second waited for it and set the slip bit
+its mark, and a store that      although the lanes were aligned (3e2cbe0; tests
+fills while the enable is low   room_straddle and enable_straddle)
+is flushed without a slip
+the hold ECO gives the SRAM     the first sign-off of the new layout missed hold
+data and address pins 6 ps      by 1.9 ps at the fast corner on two SRAM data
+more margin                     pins (86c68ae; runs signoff-12 and signoff-13)
+the deskew unit test checks     the stage's rule is checked without the top
+straddling marks and lone       level's latencies (c7640d0, 4f57215)
+marks at the stage's ports
+==============================  ==================================================
+
+The specification and the interface state the outcome of a sector whose
+marks straddle a change of the enable: it is paired or dropped whole, and
+sets no slip bit. The interface also states how many status-only results
+wait behind a held port, when a pairing is counted, which lane words the
+first cycle after a reset discards, and when a lane reset and a core
+reset meet.
+
+1.3 Results
+-----------
+
+The main results of run signoff-13 are listed below. The README's table
+gives every target with its run.
+
+==============================  ============================================
+Item                            Result
+==============================  ============================================
+sign-off command                SIGNOFF PASS, 28 checks passed
+own checks of ``make signoff``  every one passes, the clock report among
+                                them
+setup, both modes               func +35.7 ps at the slow corner, shift
+                                +727.1 ps
+hold, both modes                +2.3 ps at the fast corner
+clock insertion, slow corner    core_clk 359.3 ps, scan_clk 365.2 ps
+clock skew                      51.5 ps slow, 54.8 ps fast (60 ps allowed)
+static IR drop                  1.28% VDD, 1.13% VSS (3% allowed)
+power                           371.7 mW at TT, 0.3% over release 1.3
+clock network power             31.16 mW of 272.70 mW of cells at TT
+DRC                             0 violations in 286 of 1,426 windows
+Gray buses                      worst bit 249.8 ps, worst spread 131.1 ps
+hand-off views                  LEF check and model check pass
+cells                           177,944 synthesized, 220,357 placed
+bench                           18 tests in 12 runs pass
+mutants                         28 of 30, 17 of 20 in control; the five
+                                survivors answered by proofs and unit
+                                testbenches
+coverage                        98.685% lines, 97.277% branches
+==============================  ============================================
+
+1.4 Open items
+--------------
+
+One row stands in signoff/pending: cell-count, 177,944 synthesized cells
+against the requirements' estimate of about 85,000. The first sign-off of
+the new layout (run signoff-12) missed hold at the fast corner by 1.9 ps
+on two SRAM data pins, which the flow's own extraction read 5.5 ps
+higher. The hold ECO now leaves those pins 6 ps more margin, and the
+release layout passes with +2.3 ps, the least margin of any passing
+sign-off. The straddle tests at the ports place the enable change
+between the two marks for the present internal latencies, and a loss of
+room between the marks is not tested at the ports; the deskew unit test
+covers the rule at the stage's ports. The other open items of release
+1.4 (section 2.4) stand with the figures above, apart from review row P3,
+which is mended. The
+bench now takes 51 s of CPU.
+
+2 Release 1.4
+=============
+
+2.1 Release
 -----------
 
 Release 1.4 of ``pasilla_ldpc`` is the commit that holds these notes,
@@ -18,7 +112,7 @@ tagged v1.4 where the repository keeps tags. It mends four faults of the
 RTL of release 1.3 that were seen at the block's ports, and one fault of
 the first mend; the RTL freeze was lifted for these repairs alone. Its
 layout is that of commit c99e49a. A clean checkout of commit 64137f7,
-whose flow inputs are the same, ran ``make signoff``, ``make handoff`` and
+ran ``make signoff``, ``make handoff`` and
 ``make gray-record`` in run signoff-11 (its release run): SIGNOFF PASS
 with 28 checks, and every own check and hand-off check passed
 (runs/signoff-11.rst). The commits after it add proofs, CI steps and
@@ -26,7 +120,7 @@ records, and change no input of the flow or the sign-off. The bench now
 holds sixteen tests in twelve runs, each new test failing on the RTL of
 release 1.3.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes from release 1.3 are listed below with their reason.
@@ -66,7 +160,7 @@ resets discard words (also when they meet), what happens while results
 wait behind a held port, when freed pages show in FREE, and how accesses
 in the cycle of an internal update resolve.
 
-1.3 Results
+2.3 Results
 -----------
 
 The main results of run signoff-11 are listed below. The README's table
@@ -97,7 +191,7 @@ mutants                         28 of 30, 17 of 20 in control; the five
 coverage                        98.685% lines, 97.191% branches
 ==============================  ============================================
 
-1.4 Open items
+2.4 Open items
 --------------
 
 One row stands in signoff/pending: cell-count, 177,581 synthesized cells
@@ -113,10 +207,10 @@ guidance of 40 s. The review rows P1 to P3 give the weaknesses that the
 repairs leave; P3 (a false slip bit when pairing resumes between the two
 marks of one frame strobe) is not mended.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.3 of ``pasilla_ldpc`` is the commit that holds these notes,
@@ -136,9 +230,9 @@ since 1.0 (frozen as of commit 7bc63c2), and the testbench is locked:
 The block is signed off at the requirements' targets: the clock
 insertion target, open since release 1.0, is met. The cell count stays
 in signoff/pending as the one estimate of the requirements left open
-(section 2.4).
+(section 3.4).
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes from release 1.2 are listed below with their reason.
@@ -178,9 +272,9 @@ insertion changed with their SLVT muxes (rclk0 to rclk3 at most 152.9 ps,
 from 160.4 ps), so the hand-off models carry new port latencies
 (integration notes, section 5). The target ``make clock-path-picture`` is
 new; the contents and the other targets are those of release 1.2 (section
-3.2), 1.1 (section 4.2) and 1.0 (sections 5.2 and 5.3).
+4.2), 1.1 (section 5.2) and 1.0 (sections 6.2 and 6.3).
 
-2.3 Results
+3.3 Results
 -----------
 
 The main results of run signoff-9 are listed below, from its release run
@@ -217,7 +311,7 @@ mutants                         29 of 30, 18 of 20 in control
 coverage                        98.653% lines, 97.215% branches
 ==============================  ============================================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 One row stands in signoff/pending: cell-count, 177,097 synthesized cells
@@ -230,13 +324,13 @@ the placement and ended 11 ps later (runs/cts-7.rst, section 10). The
 tree is now limited by the LLR store's hard-decision gate, one ICGx1 for
 777 registers over the west half of the die. The sign-off's DRC checks a
 sample of the die's windows (286 of 1,426); a second draw passes on the
-release layout too. The weaknesses listed for release 1.1 (section 4.4)
+release layout too. The weaknesses listed for release 1.1 (section 5.4)
 stand unchanged.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 of ``pasilla_ldpc`` is the commit that holds these notes,
@@ -252,9 +346,9 @@ lock`` passes, and no bench item failed.
 
 The block is not signed off. The sign-off command passes (SIGNOFF PASS),
 and every own check passes except the clock report, which stays open
-with the cell count (section 3.4).
+with the cell count (section 4.4).
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The changes from release 1.1 are listed below with their reason.
@@ -287,9 +381,9 @@ The targets ``make clock-polarity``, ``make clock-power``, ``make
 clock-cells`` and ``make cts-cell-trial`` are new, and ``make signoff``
 now runs the polarity check, the clock power table and ``make
 equiv-final`` among its own checks. The contents and the other targets
-are those of release 1.1 (section 4.2) and 1.0 (sections 5.2 and 5.3).
+are those of release 1.1 (section 5.2) and 1.0 (sections 6.2 and 6.3).
 
-3.3 Results
+4.3 Results
 -----------
 
 The main results of run signoff-8 on commit d2f1cef are listed below. The
@@ -324,7 +418,7 @@ mutants                         29 of 30, 18 of 20 in control
 coverage                        98.653% lines, 97.215% branches
 ==============================  ============================================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 Two rows stand in signoff/pending, each with its figure and cause.
@@ -341,14 +435,14 @@ Two rows stand in signoff/pending, each with its figure and cause.
   of about 85,000, set by the Q delay lines of the 96 CNUs and the two
   detectors that the throughput needs.
 
-The weaknesses listed for release 1.1 (section 4.4) stand unchanged. The
+The weaknesses listed for release 1.1 (section 5.4) stand unchanged. The
 estimate for reports matches the route for the cts-5 tree but read 15 ps
 early on another tree (runs/cts-6.rst, section 4).
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 of ``pasilla_ldpc`` is the commit that holds these notes,
@@ -362,9 +456,9 @@ The RTL is unchanged since 1.0 (frozen as of commit 7bc63c2).
 
 The block is not signed off. The sign-off command passes (SIGNOFF PASS),
 and every own check passes except the clock report, which stays open with
-the cell count (section 4.4).
+the cell count (section 5.4).
 
-4.2 Changes
+5.2 Changes
 -----------
 
 The changes from release 1.0 are listed below with their reason.
@@ -400,9 +494,9 @@ page-column proofs              show the word map's mutant equal on every page
 
 The targets ``make clock-tree-report``, ``make clock-picture``, ``make
 offset-sweep`` and ``make proof-page-columns`` are new. The contents and
-the other targets are those of release 1.0 (sections 4.2 and 4.3).
+the other targets are those of release 1.0 (sections 6.2 and 6.3).
 
-4.3 Results
+5.3 Results
 -----------
 
 The main results of run signoff-7 on commit 02af1b5, and of run mut2 for
@@ -436,7 +530,7 @@ mutants (mut2)                  29 of 30, 18 of 20 in control (28 and 17
 coverage (mut2)                 98.653% lines, 97.215% branches
 ==============================  ============================================
 
-4.4 Open items
+5.4 Open items
 --------------
 
 Two rows stand in signoff/pending, each with its figure and cause.
@@ -468,10 +562,10 @@ the power and the IR drop are estimates. The scan ports keep both delays
 and false paths in functional mode, and the GDS carries filler cells and
 no metal density fill.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of ``pasilla_ldpc`` is commit b3456f0, tagged v1.0 where the
@@ -484,9 +578,9 @@ documents.
 
 The block is not signed off. The sign-off command passes (SIGNOFF PASS),
 and every own check passes except the clock report, which stays open with
-the cell count (section 5.5).
+the cell count (section 6.5).
 
-5.2 Contents
+6.2 Contents
 ------------
 
 The release holds the items below.
@@ -513,7 +607,7 @@ The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are not
 committed. ``make handoff`` builds them from the final database into
 build/handoff/, with a manifest.
 
-5.3 Rebuilding the results
+6.3 Rebuilding the results
 --------------------------
 
 Every result is rebuilt from a clean checkout with the installed tools
@@ -534,7 +628,7 @@ Target                       Result
 ``scripts/bench.sh``         every bench run on the RTL
 ===========================  ==================================================
 
-5.4 Results
+6.4 Results
 -----------
 
 The main results of run signoff-6 on commit 6b2e12a are listed below. The
@@ -561,7 +655,7 @@ cells                           177,097 synthesized, 219,109 placed
 ==============================  ============================================
 
 
-5.5 Open items
+6.5 Open items
 --------------
 
 Two rows stand in signoff/pending, each with its figure and cause.
