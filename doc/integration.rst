@@ -171,11 +171,12 @@ document, section Resets. A domain's reset takes effect on the third
 rising edge of its clock after its port falls, and releases four to five
 cycles after the port rises.
 
-While bm_ready is low, up to eight status-only results wait in the block,
-and no new sector is paired while more than six results wait or are owed
-to paired sectors (interface document, Buffer-manager interface). A buffer
-manager that holds bm_ready low for long therefore loses the sectors that
-arrive meanwhile without a result for them.
+While bm_ready is low, up to eleven status-only results wait in the block
+(three in the output stage and eight in the queue), and no new sector is
+paired while the queued results and the paired sectors still being received
+number more than six (interface document, Buffer-manager interface). A
+buffer manager that holds bm_ready low for long therefore loses the sectors
+that arrive meanwhile without a result for them.
 
 In functional mode test_mode and scan_en are 0. In shift mode both are 1,
 every clock mux passes scan_clk (200 MHz), and every flop shifts.

@@ -64,10 +64,12 @@ check:
   least 32 samples on each lane.
 
 Lane input is ignored from the second rising edge of rclkN after
-laneN_rst_n falls until the fifth rising edge after it rises. When a lane
-reset meets a core reset, its words are discarded up to eleven rclkN cycles
-after the later of the two releases. A word that finds the elastic buffer
-full is dropped and sets the lane's overflow flag.
+laneN_rst_n falls until the fifth or sixth rising edge after it rises, the
+first after its release. When a lane reset and a core reset overlap, or one
+port falls within six rclkN cycles after the other rises, its words are
+discarded up to eleven rclkN cycles after the later of the two releases. A
+word that finds the elastic buffer full is dropped and sets the lane's
+overflow flag.
 
 3 Buffer-manager interface
 ==========================
@@ -117,14 +119,15 @@ already sent. When a decode ends in the cycle in which an abort's result
 is queued, the abort goes first. When both actuators complete a sector in
 the same cycle, actuator 0 is decoded first.
 
-While bm_ready is low, up to eight status-only results wait in the block.
-No new sector is paired while the waiting status-only results and the
-paired sectors that have not yet ended number more than six. The lane
-words of such a sector are discarded as for a disabled actuator, and it
-gets no result and no sector number. A sector whose marks straddle a
-change of this limit is paired or dropped whole, and sets no slip bit. So
-every paired sector gets exactly one result, however long bm_ready stays
-low.
+While bm_ready is low, up to eleven status-only results wait in the block:
+up to three in the output stage and up to eight in the queue behind it. No
+new sector is paired while the queued results and the paired sectors still
+being received number more than six. A pairing is counted two cycles late,
+so the other actuator can still pair in those two cycles. The lane words of
+such a sector are discarded as for a disabled actuator, and it gets no
+result and no sector number. A sector whose marks straddle a change of this
+limit is paired or dropped whole, and sets no slip bit. So every paired
+sector gets exactly one result, however long bm_ready stays low.
 
 4 Register port
 ===============
@@ -237,4 +240,5 @@ all together        As core_rst_n, and every elastic buffer pointer is zeroed. T
 
 After a reset releases, the first cycle is a normal cycle: a register
 request, a lane word or a bm_ready in that cycle is handled as at any other
-time.
+time, except for the lane words that the core_rst_n row and the Lane
+interface say are discarded.
