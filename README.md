@@ -85,7 +85,7 @@ commit and run that gave it; runs are recorded in [runs/](runs/runs.rst).
 | Four-state reset check | no control output unknown | passes on RTL and synthesized netlist | 86c68ae, signoff-13 |
 | Equivalence with the RTL | proved | routed netlist equivalent; the sign-off's equiv and rtl pass | 86c68ae, signoff-13 (`make equiv-final` and the sign-off) |
 | Hand-off views | every view from the final database, checked | GDS, LEF, netlist, SPEF and functional Liberty at both corners (one session a corner), SDC of both modes; LEF check (406 pins, 1,588 reserved tracks open) and model check (688 arcs, 840 clock-to-output tables shorter at fast) pass; models are estimates, SRAMs typical only | 86c68ae, signoff-13 (`make handoff`) |
-| CI time | about 30 minutes | 23.4 minutes on a clean clone with a bare environment, alone: 42 steps passed, none failed, none open | 435b05b, local trial of `.ci/run`; 29.0 minutes with the same result on a newly installed machine, 1a1ef07 |
+| CI time | about 30 minutes | 28.2 minutes on a clean clone with a bare environment, beside the hand-off views of the sign-off clone: 42 steps passed, none failed, none open | 4f57215, local trial of `.ci/run` |
 
 Closed: the specification, interface, review, integration and release
 documents; the reference model with the code design and vectors; the full
@@ -179,12 +179,9 @@ sign-off and the own checks, with the scan shift simulation, outside CI.
 The main targets are listed at the top of the Makefile. The function
 checks run beside the flow, the early sign-off beside the clock tree and
 routing, and the routed checks in two groups, with pinned thread counts.
-On a clean clone of commit 435b05b, run with a bare environment (only
-PATH, without a Python of the user's own, and an empty HOME) with nothing
-beside it, the CI steps took 23.4 minutes: 42 passed, none failed, none
-open. A clean clone of commit 1a1ef07, whose flow and tests are the same,
-ran the same way on a newly installed machine (the packages installed by
-.ci/run included) in 29.0 minutes: 42 passed, none failed, none open.
-The commits after it change records and documents only. On
+On a clean clone of commit 4f57215, run with a bare environment (only
+PATH, without a Python of the user's own, and an empty HOME), the CI steps
+took 28.2 minutes: 42 passed, none failed, none open. The commits after it
+change records and documents only. On
 a system whose Python refuses pip, .ci/run takes pytest and NumPy from
 the system's package manager.
